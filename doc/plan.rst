@@ -1,0 +1,607 @@
+Aldhibah-RTR specification
+==========================
+
+Aldhibah-RTR is a 10-port virtual-output-queued router tile for the row and
+column fabric of a scale-up switch, which builds its radix from 24 such tiles.
+Each input writes its cells into its own two-port SRAM and links them into one
+queue for each destination group. An allocator checks, every cycle, which queues
+hold cells and which groups still have credits at their outputs, and connects
+at most one input to each output through a full 10 x 10 crossbar. Flow control
+between tiles is credit-based, after the credit-based flow control of "OpenSoC
+Fabric: An open source, parameterized, network generation tool" (DAC 2015
+slides, section "Hardware Models"). The allocator is the request and grant
+structure of the allocator in the same slides (section "Developing"), with
+requests from the inputs, the outputs as resources and one chosen input for
+each output. The 2014 overview slides of the same title are background only.
+
+The tile is built in ASAP7 as one flat block of about 50,000 cells and ten
+``fakeregfile_64x64`` SRAMs, with a core clock ``clk_core`` of 850 MHz and a
+register-port clock ``clk_csr`` of 125 MHz. Everything seen at the ports and
+registers is specified in the interface specification (``interface.rst``).
+Figures that rest on the SRAM's
+typical-only view, or on the planning estimate of the area, are marked as
+estimates.
+
+
+Sizing
+------
+
+``NUM_GROUPS``, the number of destination groups and so of queues at each
+input, moves the size most, since one group adds about 1,400 cells across the
+tile.
+It may lie between 6 and 12. Synthesis of the whole RTL at 8 groups gives the
+first cell count, and ``NUM_GROUPS`` is then set to the value in that range
+whose count comes nearest 50,000. ``NUM_GROUPS`` is 8 pending the first
+synthesis count. ``NUM_PORTS`` is fixed at 10.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 57 18
+
+   * - unit
+     - copies
+     - contents
+     - cells at 8 groups (estimate)
+   * - ``rtr_ingress``
+     - 10
+     - input register, admission, free list, next-pointer array, head, tail
+       and empty flag of each queue, SRAM write and read, credit return, drop
+       of cells with a bad group or without a free entry
+     - 2,800 each
+   * - ``rtr_sram_2p``
+     - 10
+     - one ``fakeregfile_64x64`` (64 words of 64 bits, one read and one write
+       port) with a clock gate on each SRAM clock, enabled by its read or its
+       write, and the write mask tied to all ones
+     - macro
+   * - ``rtr_alloc``
+     - 1
+     - occupancy count of each queue, outstanding count of each output and
+       group, total of each output, request, grant and accept arbiters,
+       dequeue commands and crossbar selects
+     - 9,000
+   * - ``rtr_xbar``
+     - 1
+     - select, valid and group registered again beside each output's
+       multiplexer, ten 10-input multiplexers of 64 bits, crossbar register
+     - 9,000
+   * - ``rtr_egress``
+     - 10
+     - output register, credit input register
+     - 200 each
+   * - ``rtr_csr``
+     - 1
+     - ``clk_csr`` side of the register port, request and acknowledge
+       synchronizers, group-to-output tables held decoded, credit limits,
+       error counters
+     - 2,000
+   * - ``rtr_rr_arbiter``, ``rtr_sync``, ``rtr_reset_sync``,
+       ``rtr_clock_gate``
+     -
+     - round-robin arbiter with its pointer one past the last accepted
+       requester, two-flop synchronizer, reset synchronizer (asynchronous
+       assertion, synchronous release), clock gate (``ICGx1_ASAP7_75t_L`` with
+       its test enable on ``scan_en``)
+     -
+
+The total is about 50,000 cells, of which about 13,500 are flip-flops. The
+top, ``aldhibah_rtr``, instantiates one ``rtr_reset_sync`` for each clock and
+hands the synchronized resets to the units, which use them as synchronous
+resets. Payload, SRAM, read-data and next-pointer registers have no reset.
+
+
+Queues
+------
+
+Each input keeps its cells in its SRAM, 64 entries of 64 bits, and its lists in
+flip-flops. The SRAM holds the payload only, since the queue implies the group.
+
+* The free list is a FIFO of 64 entry numbers. Out of reset it hands out
+  entries 0 to 63 in order, so its slots need no reset.
+* The next-pointer array holds a 6-bit successor for each entry.
+* Each queue has a head, a tail and an empty flag.
+
+A cell is written at the entry at the head of the free list. If its queue is
+empty the entry becomes head and tail, otherwise it is linked behind the tail
+and becomes the tail. A dequeue reads the head entry from the SRAM, moves the
+head to the entry's successor and returns the entry to the free list at the
+edge at which the SRAM samples the read address. When the leaving entry is the
+tail the queue becomes empty, unless a cell joins it at the same edge, in which
+case the head takes the joining entry (the tail bypass). Without the bypass the
+head would take a successor that is being written at that edge, the joining
+cell would be lost and an entry freed twice.
+
+A read and a write of one entry at one edge never happen, because an entry is
+either in the free list or in a queue. The SRAM's simulation model returns
+unknown data for that case, so that a bench would see it.
+
+
+Allocation
+----------
+
+The allocator keeps an occupancy count for each queue (cells written and not
+yet granted), an outstanding count for each output and group (cells granted
+and not yet credited) and a total for each output. The rules of eligibility,
+request, grant and accept, and the pointers of the three kinds of round-robin
+arbiter, are given in the interface specification (Allocation), since they are
+seen at the ports.
+
+The loop that must close in one cycle runs from the registered flags through
+eligibility, the request, the output's grant and the input's accept to the
+flags' next values. To make it short, the three flags of each queue (holds a
+cell, credit available at its output, output total below 64) are registered
+from their next-state values, the tables are held decoded as one bit for each
+input, group and output, and the accept only selects between next-state values
+computed beforehand for the accepted and the declined case. The queue that an
+input offers to each output is picked in parallel with the request and is
+needed only after the accept.
+
+.. list-table:: Depth of the allocation loop
+   :header-rows: 1
+
+   * - step
+     - logic levels
+   * - eligibility (flag AND flag AND table bit)
+     - 1
+   * - request (OR over the groups, mask, output total)
+     - 3
+   * - grant (10-input round robin, prefix OR over 20 bits)
+     - 7
+   * - accept (10-input round robin)
+     - 7
+   * - accepted group and pointer selects
+     - 3
+   * - next-state select of the flags
+     - 1
+   * - total
+     - 22
+
+At about 32 ps a level for SLVT cells at SS, 22 levels take 704 ps of the
+973 ps that a stage allows (see `Timing budgets`_), which leaves 269 ps for
+wire and fanout. At about 39 ps a level in LVT the same loop would take 858 ps,
+so the loop is built in SLVT within the cap of 28% of cells, and ``rtr_alloc``
+is placed within about 50 um so that its longest wires stay short.
+
+
+Pipeline
+--------
+
+Edge 0 is the ``clk_core`` edge at which the input register samples a cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - stage
+     - registered at edge
+     - work
+   * - S0
+     - 0
+     - input register beside the pins
+   * - S1
+     - 1
+     - Admission, SRAM write at the free-list head, link update and occupancy
+       increment. A cell with a bad group is dropped here and its credit
+       carried forward, and a cell that finds no free entry is dropped.
+   * - S2
+     - 2
+     - allocation loop, whose dequeue command and crossbar select, valid and
+       group are registered
+   * - S3
+     - 3
+     - The command reaches the ingress, whose head is read and advanced, whose
+       SRAM samples the read address and whose entry is freed, and the credit
+       is registered on ``credit_out``. The crossbar select, valid and group
+       are registered again beside each output's multiplexer.
+   * - S4
+     - 4
+     - SRAM read data through the multiplexer into the crossbar register
+   * - S5
+     - 5
+     - output register beside the pins
+
+The second register of the crossbar select at S3 is needed because the SRAM
+data of a grant made at edge 2 arrives in the cycle after edge 3. With a
+select of edge 2 alone, an output whose grant moves every cycle would take the
+payload of the previous input. The 6-cycle latency that follows from this table
+leaves 2 cycles of the bound of 8 for a register at the SRAM output or a second
+crossbar stage, should placement need one.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a 3:2 rectangle, wider than high, sized for 46% utilization from
+the synthesized area of cells and SRAMs. The floorplan script takes that area
+from the netlist, rounds the height to whole rows (0.27 um) and the width to
+whole sites (0.054 um), and adds a margin of five rows (1.35 um) on every side
+for the pins. At the planning estimate the area is:
+
+.. list-table:: Area estimate
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - area
+   * - flip-flops
+     - 13,500 scan flops (``SDFHx1``) at 1.35 x 0.27 um
+     - 4,921 um2
+   * - other cells
+     - 36,500 at an assumed 0.089 um2 on average
+     - 3,240 um2
+   * - SRAMs
+     - 10 x 8.36 x 28 um
+     - 2,341 um2
+   * - total
+     -
+     - 10,500 um2
+
+The core is then 10,500 / 0.46 = 22,830 um2, so its height is
+sqrt(22,830 / 1.5) = 123.4 um and its width 185.0 um, and the die is about
+187.7 x 126.1 um. These figures are estimates until the first synthesis.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - region
+     - contents
+   * - west third
+     - ports 0 to 4, north to south, each in a band of one fifth of the height:
+       its input and output registers beside the pins, its ingress and its
+       SRAM
+   * - centre third
+     - the crossbar as a spine of full height at the centre, ``rtr_alloc`` at
+       mid height across the spine, the ``clk_csr`` side of ``rtr_csr`` at the
+       south edge beside its pins
+   * - east third
+     - ports 5 to 9, north to south, mirrored
+
+The multiplexer of output ``p`` sits in the spine at the height of band ``p``.
+Each input's read data runs to the spine and along it, and each output's data
+runs back to its edge. The tables of ``rtr_csr`` (800 decoded bits at 8 groups)
+and the limits are read by ``rtr_alloc`` every cycle, so the placer keeps them
+beside it rather than at the south edge.
+
+Pins
+~~~~
+
+Each port has 148 pins (69 for the cell input, 5 for the credit return, 69 for
+the cell output and 5 for the credit input). Ports 0 to 4 are on the west edge
+and 5 to 9 on the east edge, numbered from north to south, each in a band of
+one fifth of the die height. Within a band the order from north to south is
+cell input, credit return, cell output and credit input, each as valid, group
+and data in ascending bit order. The pins alternate between M4 and M6, the two
+horizontal layers that can leave a vertical edge. At the estimate a band is
+25.2 um high, so 148 pins stand 0.170 um apart, 0.341 um on each layer. That is
+about seven M4 tracks (0.048 um) or five M6 tracks (0.064 um) between pins of
+one layer, which leaves room for access.
+
+The south edge holds the other 64 pins on M5, 0.48 um apart (ten tracks) and
+centred on the edge, in this order from west to east: ``scan_in``,
+``scan_en``, ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``,
+``rst_csr_n``, ``clk_csr``, ``clk_core``, ``rst_core_n``, ``csr_rdata``,
+``csr_ack``, ``scan_out``. They span 30.2 um, within the centre third. The
+north edge has no pins.
+
+SRAMs
+~~~~~
+
+An SRAM is 8.36 um wide and 28 um high and has all its 208 signal pins on M4
+along one long edge. It keeps its pins horizontal, so it is placed in R0 or MY
+only, and its pin edge faces the spine: MY on the west side and R0 on the east
+side. It blocks M1 to M4, so wires pass over it on M5 and above.
+
+Five SRAMs of 28 um would need 140 um in one column, more than the core's
+height, and a band (25.2 um) is lower than an SRAM. Each side therefore has two
+staggered columns. The outer column holds ports 0, 2 and 4 (5, 7 and 9) and
+stands 16.2 um from the core edge, which leaves room between it and the pins
+for the port registers and for rows with taps. The inner column holds ports 1
+and 3 (6 and 8) and stands 16.2 um beyond the outer one. Each SRAM is centred
+on its band, rounded to whole rows, except the end ones. A centred end SRAM
+would cross the core edge, so the SRAMs of ports 0 and 5 are flush with the
+north core edge and those of ports 4 and 9 with the south core edge.
+
+The two columns of a side overlap in height by about 3 to 6 um, so the outer
+column's pin edge faces the inner column. No pin edge may face another macro
+closer than 10 um, to leave room for its 208 pins to escape, and the 16.2 um
+between the columns meets this. A strip of 4 um beside each pin edge is held at
+half placement density for the hold buffers of the SRAM inputs.
+
+Crossbar spine
+~~~~~~~~~~~~~~
+
+Between the multiplexers of band 0 and band 4 every input's read data passes
+along the spine, so its cross-section carries 640 data nets and up to 140 control nets (a one-hot
+select, a valid and three group bits for each output), 780 in all. The vertical
+tracks are 27.8 an um on M3 (0.036 um pitch), 20.8 on M5 (0.048 um) and 10.4 on
+the two thirds of M7 that the tile may use (0.064 um), 59.0 an um in all. About
+60% of them can be used, after the router's layer adjustment, the M5 and M7
+supply straps and the pin access of the crossbar's own cells, which gives 35.4
+an um. The nets need 780 / 35.4 = 22.0 um. The spine is 24 um wide, which
+leaves 8% for detours, and is held at 50% placement density. Global-route
+overflow over the spine and the allocator is the first thing judged in each
+placement.
+
+M7 reservation
+~~~~~~~~~~~~~~
+
+The level above runs the fabric's row and column buses over the tile on M7, and
+a third of the M7 tracks over the core is kept for them. The reserved tracks
+are groups of 8 adjacent tracks in every 24 (0.512 um in every 1.536 um),
+counted from the first M7 track inside the core, so that the loss is spread
+evenly and each group can carry a bus slice. No shape of the tile, supply
+straps and vias included, lies on a reserved track.
+
+While the tile is routed the reserved tracks are routing obstructions on M7.
+The hand-off abstract does not show them: its LEF lists as M7 obstructions only
+the M7 shapes that the tile uses, so that the reserved tracks stay open for the
+level above. M8 and M9 carry the supply mesh only.
+
+
+Clocking
+--------
+
+``clk_core`` enters at the south pin near the centre and is balanced on one
+tree to every flip-flop and to the clock pins of the 20 SRAM clocks. Each SRAM
+clock pin (25 fF) is driven by its clock gate through one leaf buffer beside
+the pin, and the gate is a sink of the register tree like any flip-flop. The
+tree builder's separate macro tree is not used, because it would clock the
+SRAMs apart from the registers that feed them and take their data, at the cost
+of both setup and hold. Clock wires are estimated with M5's resistance (19 ohm an
+um), since the platform's default of 51 ohm an um would overstate the tree's
+delay, and trunks are routed at double width and spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - target
+     - value
+     - reason
+   * - clock transition at SS
+     - 85 ps
+     - Sign-off holds clock pins to 60 ps at the typical corner, and typical
+       slews are about 0.7 of those at SS (85 x 0.7 = 59.5 ps). The SDC keeps
+       the required limit of 100 ps.
+   * - insertion delay
+     - under 300 ps
+     - the 5% derates act on the tree below the last common point, which the
+       stage budget puts at about 150 ps (15 ps a stage), and the level above
+       balances 24 tiles to one insertion
+   * - skew at registers on port paths
+     - under 30 ps
+     - sign-off's figure for ASAP7, and the neighbouring tile's port budget
+       sees it
+
+``clk_csr`` has its own small tree near the south edge, for the few dozen
+flip-flops of the register port's ``clk_csr`` side.
+
+Scan is inserted after synthesis. Eight chains are stitched by location after
+a first global placement, seven on ``clk_core`` (about 1,930 flip-flops each at
+the estimate) and one on ``clk_csr``, from ``scan_in[k]`` to ``scan_out[k]``.
+They shift at 100 MHz, so a load of the longest chain takes about 19.3 us.
+``scan_en`` enables every clock gate, so gated registers shift too. Reset and
+clock-domain synchronizer flip-flops stay out of the chains, and no chain ends
+on a synchronizer's first stage. The ASAP7 scan flip-flop has an inverted
+output only, so a chain inverts its data once for each flip-flop.
+
+
+Power
+-----
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps, and an M8 and M9
+mesh that takes the supply from bumps of the level above, whose pitch is given
+in the integration notes. M7 carries only the short straps that join M6 to M8,
+outside the reserved tracks. Each SRAM's M4 supply stripes (18 for VDD and 19
+for VSS) are reached by M5 straps that cross all of them.
+
+Static drop is held within 3% per rail at SS, 0.03 x 0.63 V = 18.9 mV, with
+2.5 mW counted for each SRAM on top of its Liberty power.
+
+.. list-table:: Power estimate for the sustained workload
+   :header-rows: 1
+
+   * - load
+     - derivation
+     - power
+   * - one SRAM
+     - 1.345 pJ per clock edge, two edges a cycle, two clocks at 850 MHz
+       (4 x 1.345 pJ x 850 MHz = 4.57 mW), plus 2.5 mW counted
+     - 7.1 mW
+   * - ten SRAMs
+     -
+     - 71 mW
+   * - logic
+     - 13,500 flip-flops at about 2 fJ a cycle on their clock pins at 850 MHz
+       (23 mW), with data and leakage
+     - about 30 mW
+   * - tile
+     - over 22,830 um2, 4.4 W/mm2
+     - about 100 mW
+
+Each SRAM's straps are sized for 7.5 mW, its 7.1 mW rounded up, which is
+11.9 mA a rail at 0.63 V. That is about 30 W/mm2 over the SRAM's footprint, the
+densest load in the tile, so two M5 straps a rail cross all of its supply
+stripes and none carries more than 6 mA. The clock gates in ``rtr_sram_2p``
+stop the clocks of idle SRAMs, so the figure holds only while an SRAM reads and
+writes every cycle.
+
+The mesh's share of the drop grows with the square of the bump pitch and falls
+with the metal given to each rail. A sheet model of the mesh (about 0.35 ohm a
+square on M8 and M9, a uniform 4.4 W/mm2, bumps 50 um apart for each rail, each
+fed over a 16 um pad) gives these drops:
+
+.. list-table:: Mesh drop, sheet model (estimate)
+   :header-rows: 1
+
+   * - share of each layer for one rail
+     - drop
+   * - 7% (1.6 um straps every 21.6 um)
+     - 13 mV
+   * - 15%
+     - 6.4 mV
+   * - 20% (1.6 um straps every 8 um)
+     - 4.8 mV
+   * - 30%
+     - 3.2 mV
+
+The mesh therefore gives each rail about a fifth of each layer, which holds its
+share near 5 mV and leaves about 14 mV for the straps, the rails and the SRAM
+straps below it. These figures rest on the planning estimate of the power and
+are checked by the drop analysis of the first full pass.
+
+
+Timing budgets
+--------------
+
+All budgets are at SS with 5% derates early and late. A stage starts from the
+scan flip-flop's clock-to-output time (78 ps at SS) and ends at its setup time
+(23 ps). The derates on the clock tree cost about 15 ps a stage, 5% on each
+side of about 150 ps of tree below the last common point. The SRAM has only a
+typical view, so its arcs take a 10% derate, and the budgets that include them
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - path
+     - derivation
+     - budget
+   * - ``clk_core`` stage, register to register
+     - (1176.5 - 35 - 23 - 15) / 1.05 - 78
+     - 973 ps of logic and wire
+   * - allocation loop
+     - 22 SLVT levels at 32 ps = 704 ps
+     - 269 ps left for wire
+   * - cell and credit inputs to S0
+     - (1176.5 - 530 - 35 - 23) / 1.05
+     - 560 ps
+   * - S5 and ``credit_out`` registers to pins
+     - (1176.5 - 470 - 35) / 1.05 - 78
+     - 561 ps
+   * - SRAM read to the crossbar register (estimate)
+     - (1176.5 - 35 - 23 - 15 - 1.10 x 218) / 1.05
+     - 822 ps for wire and the 10-input multiplexer
+   * - dequeue command to the SRAM read address (estimate)
+     - (1176.5 - 35 - 1.10 x 50 - 15) / 1.05 - 78, the SRAM's setup being
+       50 ps
+     - 942 ps
+   * - register port inputs
+     - (8000 - 4000 - 35 - 23) / 1.05
+     - 3.75 ns
+   * - register port outputs
+     - (8000 - 4000 - 35) / 1.05 - 78
+     - 3.70 ns
+   * - crossings between the clocks and from the raw resets
+     - bounded by ``set_max_delay`` without clock latency
+     - 1176.5 ps
+
+The port budgets count from the mean clock arrival at the port registers, so
+the insertion delay does not enter them. Both port budgets are far longer than
+the wire from the pins to the registers beside them, and the spare time is
+where the hold buffers of the ports go.
+
+A crossing's bound of one core period keeps the register port's address and
+data, which are captured a ``clk_csr`` cycle before the request and held until
+the acknowledge, stable well before the core's synchronized request uses them.
+The read data that crosses back is stable from the core's access edge, many
+``clk_csr`` edges before the ``clk_csr`` side registers it.
+
+
+Modes and constraints
+---------------------
+
+The constraints are written for each mode in ``constraints/``, in picoseconds
+and femtofarads, with the clock names equal to the port names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - ``func``
+     - ``shift``
+   * - clocks
+     - ``clk_core`` 1176.5 ps, ``clk_csr`` 8 ns, asynchronous
+     - both at 10 ns (100 MHz)
+   * - ``scan_en``
+     - 0 by case analysis
+     - 1 by case analysis
+   * - cell and credit ports
+     - 530 ps input and 470 ps output delay, minimum 0
+     - 30% of the period
+   * - register port
+     - 4 ns input and output delay, minimum 0
+     - 30% of the period
+   * - scan ports
+     - 30% of each clock's period against both clocks
+     - 30% of the period
+   * - crossings and raw resets
+     - ``set_max_delay`` of 1176.5 ps without clock latency, no hold check
+     - as in ``func``
+
+Both modes share the rest: setup uncertainty 35 ps and hold uncertainty 5 ps,
+derates of 5% early and late on cells and nets and of 10% on the SRAM, maximum
+transition 100 ps on clocks and 150 ps on data, a ``BUFx4_ASAP7_75t_L`` driving
+each input and 10 fF on each port. Capture at speed uses the ``func``
+constraints. Each exception has its reason written beside it, and none is a
+blanket false path.
+
+
+Revision B0
+-----------
+
+Revision A0 signs off at the figures above. Revision B0 is a timing ECO on A0's
+routed database that changes no logic and keeps setup met, for the figures that
+test-chip correlation calls for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B0
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - maximum transition on data
+     - 150 ps
+     - 100 ps
+   * - hold buffers, share of cell area
+     -
+     - under 8%
+   * - instances added or resized
+     -
+     - at most 2,000
+   * - instances moved
+     -
+     - at most 500
+
+The floorplan, SRAMs, pins, power grid and clock tree are frozen for B0. The
+ECO is a script on A0's database, and B0 has its own sign-off configuration
+with the same limits and a table of what is frozen.
+
+Hold is the larger risk for B0. At the fast corner the SRAM inputs need 55 ps of
+hold (50 ps with the 10% derate) and the cell and credit inputs, whose minimum
+input delay is 0, need their skew and uncertainty covered. The estimate is
+about 4,600 hold buffers for A0 (about three on each of the 780 timed SRAM
+inputs, two on each of the 740 cell and credit inputs and one on each of the
+740 outputs), which at 0.058 um2 each is 3.3% of the estimated cell area. B0's
+extra 5 ps could add one buffer to each of about 2,000 of these paths, the
+whole of its instance allowance. A0's hold repair therefore keeps 5 ps of
+margin beyond its own uncertainty on port and SRAM paths, and A0 keeps
+placement room beside the port registers and SRAM pins where these buffers go.
+A0's flow records the nets with transitions between 100 and 150 ps, so that the
+size of B0's transition repair is known early. These counts are estimates.
