@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan of Aldhibah-RTR was reviewed before any design work by working
+concrete cases through it, and read a second time after its first fixes. Each
+row gives a failing case that was shown, its severity, the fix now in the
+specification or the reason for none, and the run that covers it. Bench runs
+are named by their plusargs, and the model-checking runs are those of
+``make model``. None of the covering runs has been made yet, and each row names
+the run that will cover its case. Layout runs follow the first placement and
+the first full sign-off pass.
+
+.. list-table:: Plan review
+   :header-rows: 1
+   :widths: 36 9 30 25
+
+   * - case
+     - severity
+     - fix
+     - covering test or run
+   * - At 8 groups one group-to-output table feeds at most 8 of the 10
+       outputs, so the tile tops out at 435 Gb/s against 544.
+     - high
+     - One table for each input, reset to ``(i + g) mod 10``.
+     - ``+test=workload`` (544 Gb/s), ``+test=random +seed=1`` and
+       ``+seed=2`` (tables that feed every output)
+   * - Two cells of one group sampled at edges 0 and 2. At edge 3 the head
+       takes a successor that is being written, the second cell is lost and
+       an entry is freed twice.
+     - high
+     - An empty flag for each queue and the tail bypass.
+     - ``+test=gaps``, the pipeline model, the order and payload check of
+       every bench run
+   * - A cell of group 9 at 8 groups takes an entry that is never freed, a
+       table value of 12 makes a queue request an output that never grants,
+       and a credit with nothing outstanding wraps its count and blocks the
+       group.
+     - high
+     - The error table (drop, count, return or drop the credit, ignore bad
+       writes). The constant group bit 3 below 9 groups and the unread write
+       data bits are listed as allowed structure with that reason.
+     - ``+test=errors``, the reference model's tests
+   * - All groups on output 0 at limits of 8. Group 1 is lowered to 1 with 8
+       cells outstanding and group 0 raised to 15, and 71 cells reach a
+       receiver of 64 entries. A limit above 64 can also be written.
+     - high
+     - The output's total outstanding below 64 as a third condition of
+       eligibility, limit writes above 64 ignored, a cell without a free
+       entry dropped and counted.
+     - ``+test=reconfig`` (the receiver model asserts its 64 entries), the
+       pipeline model's total invariant
+   * - The allocation loop at SS: 25 LVT levels at 39 ps fill the 975 ps of a
+       stage and leave nothing for wire.
+     - high
+     - 22 levels after precomputation, SLVT cells in the loop within the 28%
+       cap, ``rtr_alloc`` placed within about 50 um.
+     - will be covered by placed timing at SS, with the loop's worst path in
+       the run record of the first trial netlist
+   * - The crossbar spine was sized at all of its tracks (640 nets over 59
+       tracks an um, 10.8 um), with none left for the layer adjustment, the
+       straps, the pin access of the crossbar's cells and its control nets.
+     - high
+     - A spine of 24 um at 50% placement density, derived from 780 nets at 60%
+       of the tracks.
+     - will be covered by the global-route congestion map and overflow count
+       of each placement, kept with its run record
+   * - The credit round trip between tiles is 10 cycles, not 9. A prompt
+       receiver model hid it, and one group alone runs at 8/10 of the link at
+       the reset limit.
+     - medium
+     - The specification states 10, the bench's receiver returns credits with
+       a tile's delay, and the workload raises the group's limit to 16.
+     - ``+test=workload``, ``+test=latency`` (one group alone at 8/10)
+   * - The crossbar select registered at edge 2 acts a cycle before its SRAM
+       data, so an output whose grant moves every cycle sends the previous
+       input's payload.
+     - medium
+     - Select, valid and group registered again at edge 3 beside each
+       output's multiplexer.
+     - ``+test=contention``
+   * - With input-first allocation and inputs 1 to 9 flooding output 0,
+       input 0 sends to its idle output 1 once in ten cycles.
+     - medium
+     - One iteration of request, grant and accept with pointers that move on
+       acceptance. The idle output then carries 0.9 cells a cycle.
+     - ``+test=hotspot`` (at least 0.85)
+   * - A core reset between the acknowledge and its second synchronizer stage
+       returns a read value of 0 that was never held, and cells sampled on the
+       first two edges after the release are lost with their credits.
+     - medium
+     - The core's read-data register has no reset, the outcome of an access
+       around a core reset is specified, and the ports take transfers from a
+       stated edge (the fifth, after the second reading).
+     - ``+test=core_reset``, ``+test=csr_reset``
+   * - Sign-off counts about 7 mW for each SRAM (1.345 pJ per clock edge and
+       the 2.5 mW on top), not 2.5 mW.
+     - medium
+     - Straps over each SRAM for 7.5 mW, and clock gates that stop idle SRAM
+       clocks.
+     - will be covered by the power and IR checks of the first full sign-off
+       pass, with the drop map at the SRAMs kept in its run record
+   * - A clock tree built to 100 ps at SS shows 66 to 70 ps at the typical
+       corner against the limit of 60 ps, and each SRAM clock pin is 25 fF.
+     - medium
+     - The tree is built to 85 ps at SS, the SDC keeps 100 ps, and each SRAM
+       clock pin has its own leaf buffer.
+     - will be covered by the clocks check of the first full sign-off pass
+   * - 190 x 127 um is 43.5% utilization, not 46%. SRAMs centred on the end
+       bands stick 1.3 um out of the core, and the staggered columns overlap
+       in height, so one SRAM's pins face another's obstruction.
+     - medium
+     - The core sized at 46% from the synthesized area, end SRAMs flush with
+       the core edges, and 16.2 um between the columns so that no pin edge
+       faces a macro within 10 um.
+     - the project's utilization and floorplan-target script at each
+       floorplan, and the placement and macro checks of sign-off
+
+.. list-table:: Second reading of the plan
+   :header-rows: 1
+   :widths: 36 9 30 25
+
+   * - case
+     - severity
+     - fix
+     - covering test or run
+   * - A cell with a bad group returns its credit at once. When a dequeue of
+       the same input registers its credit at the same edge, ``credit_out``
+       carries only one, the other credit is lost, and the sender's group
+       slowly starves.
+     - high
+     - The bad cell's credit takes the S3 slot of its input, and that input's
+       requests are masked in the matching allocation cycle, at a cost of one
+       allocation cycle for each bad cell.
+     - ``+test=errors`` (a bad cell whose credit meets a dequeue), the
+       pipeline model
+   * - A tile reset alone loses the cells it holds. Its upstream neighbour
+       never gets their credits back, so a group at its limit stops for good,
+       and its downstream neighbour can be sent 64 more cells than it has
+       room for.
+     - high
+     - None in the tile, since recovering a link would need a new handshake
+       on every link. All tiles and endpoints of a connected fabric are held
+       in core reset together.
+     - will be covered by a three-tile chain among the reference model's
+       tests
+   * - The hand-off abstract showed the reserved M7 tracks as obstructions, so
+       the level above could not run its buses over the tile.
+     - medium
+     - The reserved tracks are obstructions only while the tile is routed,
+       and the abstract blocks only the M7 shapes that the tile uses.
+     - will be covered by a check of the hand-off LEF's M7 obstructions
+       against the reserved tracks in the floorplan-target script, once the
+       views are built
+   * - The ports took transfers from the third edge after the release. In
+       silicon the release can reach the synchronizer a period late and its
+       first stage can resolve late, so a cell at edge 3 or 4 is lost with
+       its credit.
+     - high
+     - The ports take transfers from the fifth edge, and earlier ones must
+       not be sent.
+     - ``+test=core_reset`` (a transfer at exactly the fifth edge)
+   * - A core reset of a few nanoseconds just after the core acknowledged. The
+       ``clk_csr`` side completes the access, but its request, held until
+       ``csr_req`` falls, is still high when the core leaves reset, so the
+       core makes the access again, and a clearing write then clears events
+       counted since.
+     - medium
+     - The ``clk_csr`` side lowers its request as soon as it sees the
+       acknowledge, and ``rst_core_n`` stays low for at least six ``clk_csr``
+       cycles.
+     - ``+test=core_reset`` (a core reset in mid-access, low for six
+       ``clk_csr`` cycles)
