@@ -48,8 +48,8 @@ that cross the tile in that direction. The tile's origin must be placed so that
 its M7 tracks lie on those of the level above.
 
 The tile's LEF abstract lists as M7 obstructions only the M7 shapes that the
-tile uses, its own signal wires and the short supply straps between M6 and M8,
-none of which lies on a reserved track. The reserved tracks are therefore open
+tile uses, its own signal wires and the supply straps between M6 and M8, none
+of which lies on a reserved track. The reserved tracks are therefore open
 to the level above, which must still keep off the listed shapes.
 
 

@@ -207,9 +207,9 @@ Edge 0 is the ``clk_core`` edge at which the input register samples a cell.
 The second register of the crossbar select at S3 is needed because the SRAM
 data of a grant made at edge 2 arrives in the cycle after edge 3. With a
 select of edge 2 alone, an output whose grant moves every cycle would take the
-payload of the previous input. The 6-cycle latency that follows from this table
-leaves 2 cycles of the bound of 8 for a register at the SRAM output or a second
-crossbar stage, should placement need one.
+payload of the previous input. The latency that follows from this table (see
+the interface specification) leaves two cycles of the bound for a register at
+the SRAM output or a second crossbar stage, should placement need one.
 
 
 Floorplan
@@ -402,7 +402,7 @@ Power
 
 The grid has M1 and M2 rails along the rows, M5 and M6 straps, and an M8 and M9
 mesh that takes the supply from bumps of the level above, whose pitch is given
-in the integration notes. M7 carries only the short straps that join M6 to M8,
+in the integration notes. M7 carries only the straps that join M6 to M8,
 outside the reserved tracks. Each SRAM's M4 supply stripes (18 for VDD and 19
 for VSS) are reached by M5 straps that cross all of them.
 
