@@ -41,12 +41,25 @@
   "bench": {
     "top": "aldhibah_rtr_tb",
     "files": [
+      "tb/aldhibah_rtr_tb_pkg.sv",
       "tb/aldhibah_rtr_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=contention",
+      "+test=hotspot",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=errors",
+      "+test=reconfig",
+      "+test=core_reset",
+      "+test=csr_reset",
+      "+test=gaps"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,978 @@
+module aldhibah_rtr_tb;
+  import aldhibah_rtr_tb_pkg::*;
+
+  logic clk_core = 1'b0;
+  logic clk_csr = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_csr_n = 1'b1;
+
+  logic [9:0] cell_in_valid = '0;
+  logic [39:0] cell_in_group = '0;
+  logic [639:0] cell_in_data = '0;
+  logic [9:0] credit_out_valid;
+  logic [39:0] credit_out_group;
+  logic [9:0] cell_out_valid;
+  logic [39:0] cell_out_group;
+  logic [639:0] cell_out_data;
+  logic [9:0] credit_in_valid = '0;
+  logic [39:0] credit_in_group = '0;
+  logic csr_req = 1'b0;
+  logic csr_we = 1'b0;
+  logic [7:0] csr_addr = '0;
+  logic [15:0] csr_wdata = '0;
+  logic [15:0] csr_rdata;
+  logic csr_ack;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  aldhibah_rtr dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_csr(clk_csr),
+    .rst_csr_n(rst_csr_n),
+    .cell_in_valid(cell_in_valid),
+    .cell_in_group(cell_in_group),
+    .cell_in_data(cell_in_data),
+    .credit_out_valid(credit_out_valid),
+    .credit_out_group(credit_out_group),
+    .cell_out_valid(cell_out_valid),
+    .cell_out_group(cell_out_group),
+    .cell_out_data(cell_out_data),
+    .credit_in_valid(credit_in_valid),
+    .credit_in_group(credit_in_group),
+    .csr_req(csr_req),
+    .csr_we(csr_we),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_rdata(csr_rdata),
+    .csr_ack(csr_ack),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  real period_ns = 1.1765;
+  localparam real CSR_PERIOD_NS = 8.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.1765;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // the register clock starts at an offset that no multiple of the core period meets
+  initial begin
+    #3.31;
+    forever #(CSR_PERIOD_NS / 2.0) clk_csr = ~clk_csr;
+  end
+
+  // index of the current clk_core rising edge; between edges it holds the next one
+  longint cycle = 0;
+
+  always @(posedge clk_core) cycle <= cycle + 1;
+
+  // failures
+  int failures = 0;
+  string test_name = "workload";
+
+  function automatic void fail(string reason);
+    failures++;
+    $display("BENCH FAIL: %s (test %s, clk_core edge %0d, %0t)", reason, test_name, cycle, $realtime);
+    if (failures >= 20) begin
+      $display("BENCH FAIL: stopped after %0d mismatches", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("note: %s", text);
+  endfunction
+
+  // random numbers of the bench's own, so that a seed gives the same traffic everywhere
+  logic [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
+
+  function automatic logic [63:0] random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state * 64'h2545_f491_4f6c_dd1d;
+  endfunction
+
+  function automatic int draw(int range);
+    logic [63:0] value;
+    if (range <= 1) return 0;
+    value = random64();
+    return int'(value[62:31] % 32'(range));
+  endfunction
+
+  // tile configuration as the bench knows it
+  int groups = 0;
+  int reset_limit = 0;
+  longint accept_edge = NEVER;
+  bit models_on = 1'b0;
+
+  int route_old [PORTS][GROUP_CODES];
+  int route_new [PORTS][GROUP_CODES];
+  longint route_from [PORTS][GROUP_CODES];
+  longint route_until [PORTS][GROUP_CODES];
+
+  int limit_value [GROUP_CODES];
+  int group_bound [PORTS][GROUP_CODES];
+  longint bound_settle [GROUP_CODES];
+
+  int expected_drop_group [PORTS];
+  int expected_drop_full [PORTS];
+  int expected_drop_credit [PORTS];
+  int expected_bad_write = 0;
+
+  function automatic int reset_route(int port, int group);
+    return (port + group) % PORTS;
+  endfunction
+
+  function automatic void reset_register_model();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int group = 0; group < GROUP_CODES; group++) begin
+        route_old[port][group] = reset_route(port, group);
+        route_new[port][group] = reset_route(port, group);
+        route_from[port][group] = 0;
+        route_until[port][group] = NEVER;
+        group_bound[port][group] = reset_limit;
+      end
+      expected_drop_group[port] = 0;
+      expected_drop_full[port] = 0;
+      expected_drop_credit[port] = 0;
+    end
+    for (int group = 0; group < GROUP_CODES; group++) begin
+      limit_value[group] = reset_limit;
+      bound_settle[group] = 0;
+    end
+    expected_bad_write = 0;
+  endfunction
+
+  // allocation edge of a cell is its downstream edge less ALLOCATION_LEAD; a table write counts
+  // from the request to one edge past its acknowledge
+  function automatic bit route_allowed(int port, int group, int output_port, longint allocated);
+    if (output_port == route_new[port][group] && allocated >= route_from[port][group]) return 1'b1;
+    if (output_port == route_old[port][group] && allocated <= route_until[port][group] + 1) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // scoreboard
+  queued_cell_t expected [PORTS][GROUP_CODES][$];
+  longint credit_seen [PORTS][GROUP_CODES][$];
+  bad_cell_t bad_pending [PORTS][$];
+  int cells_waiting = 0;
+  longint last_delivery = 0;
+
+  longint delivered [PORTS];
+  longint delivered_from [PORTS][PORTS];
+  int last_source [PORTS];
+  longint last_arrival [PORTS];
+  int repeats [PORTS];
+  int latency_min = 1000;
+  int latency_max = 0;
+
+  function automatic string locate(logic [63:0] data);
+    for (int port = 0; port < PORTS; port++)
+      for (int group = 0; group < GROUP_CODES; group++)
+        for (int position = 0; position < expected[port][group].size(); position++)
+          if (expected[port][group][position].data == data)
+            return $sformatf("input %0d group %0d at queue position %0d", port, group, position);
+    return "no waiting cell";
+  endfunction
+
+  // upstream senders
+  int credits [PORTS][GROUP_CODES];
+  directed_cell_t directed [PORTS][$];
+  int stream_rate [PORTS];
+  logic [GROUP_CODES-1:0] stream_groups [PORTS];
+
+  // downstream receivers
+  credit_t pending_credits [PORTS][$];
+  credit_t directed_credits [PORTS][$];
+  longint last_due [PORTS];
+  int held [PORTS][GROUP_CODES];
+  int held_total [PORTS];
+  int held_peak [PORTS][GROUP_CODES];
+  int total_peak [PORTS];
+  int credit_delay_max [PORTS];
+  bit hold [PORTS];
+  longint release_at [PORTS];
+
+  function automatic void flush_models();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int group = 0; group < GROUP_CODES; group++) begin
+        expected[port][group].delete();
+        credit_seen[port][group].delete();
+        credits[port][group] = reset_limit;
+        held[port][group] = 0;
+      end
+      bad_pending[port].delete();
+      directed[port].delete();
+      pending_credits[port].delete();
+      directed_credits[port].delete();
+      held_total[port] = 0;
+      last_due[port] = 0;
+      release_at[port] = NEVER;
+    end
+    cells_waiting = 0;
+    reset_allocation_model();
+  endfunction
+
+  function automatic void clear_statistics();
+    for (int port = 0; port < PORTS; port++) begin
+      delivered[port] = 0;
+      for (int source = 0; source < PORTS; source++) delivered_from[port][source] = 0;
+      for (int group = 0; group < GROUP_CODES; group++) held_peak[port][group] = 0;
+      total_peak[port] = 0;
+      last_source[port] = -1;
+      last_arrival[port] = -10;
+      repeats[port] = 0;
+    end
+    latency_min = 1000;
+    latency_max = 0;
+  endfunction
+
+  function automatic void init_models();
+    for (int port = 0; port < PORTS; port++) begin
+      stream_rate[port] = 0;
+      stream_groups[port] = '0;
+      credit_delay_max[port] = 0;
+      hold[port] = 1'b0;
+    end
+    flush_models();
+    clear_statistics();
+  endfunction
+
+  function automatic longint total_delivered();
+    longint total = 0;
+    for (int port = 0; port < PORTS; port++) total += delivered[port];
+    return total;
+  endfunction
+
+  // reset ages, in rising edges of the own clock seen while the reset is low
+  int core_reset_age = 0;
+  int csr_reset_age = 0;
+
+  always @(posedge clk_core) core_reset_age <= rst_core_n ? 0 : core_reset_age + 1;
+
+  always @(posedge clk_csr) csr_reset_age <= rst_csr_n ? 0 : csr_reset_age + 1;
+
+  // upstream senders: take credits back and pick the next cell
+  function automatic void take_credit(int port, int group);
+    bad_cell_t bad;
+    if (group < groups) begin
+      credits[port][group]++;
+      if (credits[port][group] > reset_limit)
+        fail($sformatf("input %0d: credit for group %0d with none spent (%0d held by the sender)",
+                       port, group, credits[port][group]));
+      credit_seen[port][group].push_back(cycle);
+      return;
+    end
+    if (bad_pending[port].size() == 0) begin
+      fail($sformatf("input %0d: credit for bad group %0d that no cell asked for", port, group));
+      return;
+    end
+    bad = bad_pending[port].pop_front();
+    if (bad.group != group)
+      fail($sformatf("input %0d: credit for group %0d where bad group %0d was due", port, group, bad.group));
+    if (cycle != bad.sampled + BAD_CREDIT_DELAY)
+      fail($sformatf("input %0d: credit of the bad-group cell sampled at edge %0d came at edge %0d, expected %0d",
+                     port, bad.sampled, cycle, bad.sampled + BAD_CREDIT_DELAY));
+  endfunction
+
+  function automatic void accept_cell(int port, int group, logic [63:0] data, bit charge);
+    queued_cell_t stored;
+    stored.data = data;
+    stored.sampled = cycle + 1;
+    expected[port][group].push_back(stored);
+    cells_waiting++;
+    if (charge) credits[port][group]--;
+  endfunction
+
+  always @(posedge clk_core) begin : upstream
+    logic [9:0] valid_next;
+    logic [39:0] group_next;
+    logic [639:0] data_next;
+    directed_cell_t entry;
+    int start;
+    int group;
+    bit sent;
+    valid_next = '0;
+    group_next = '0;
+    data_next = '0;
+    if (!rst_core_n) begin
+      flush_models();
+    end else if (models_on) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (credit_out_valid[port]) take_credit(port, int'(credit_out_group[4*port +: 4]));
+        if (cycle + 1 < accept_edge) continue;
+        sent = 1'b0;
+        if (directed[port].size() > 0 && directed[port][0].at <= cycle + 1) begin
+          entry = directed[port][0];
+          case (entry.kind)
+            SEND_NORMAL: begin
+              if (credits[port][entry.group] > 0) begin
+                accept_cell(port, entry.group, entry.data, 1'b1);
+                sent = 1'b1;
+              end
+            end
+            SEND_FORCED: begin
+              accept_cell(port, entry.group, entry.data, 1'b1);
+              sent = 1'b1;
+            end
+            SEND_BAD_GROUP: begin
+              bad_pending[port].push_back('{group: entry.group, sampled: cycle + 1});
+              masked_cycle[port].push_back(cycle + 3);
+              sent = 1'b1;
+            end
+            default: sent = 1'b1;
+          endcase
+          if (sent) begin
+            void'(directed[port].pop_front());
+            valid_next[port] = 1'b1;
+            group_next[4*port +: 4] = 4'(entry.group);
+            data_next[64*port +: 64] = entry.data;
+          end else begin
+            continue;
+          end
+        end
+        if (!sent && stream_rate[port] > 0 && draw(1024) < stream_rate[port]) begin
+          start = draw(groups);
+          for (int step = 0; step < groups; step++) begin
+            group = (start + step) % groups;
+            if (stream_groups[port][group] && credits[port][group] > 0) begin
+              valid_next[port] = 1'b1;
+              group_next[4*port +: 4] = 4'(group);
+              data_next[64*port +: 64] = random64();
+              accept_cell(port, group, data_next[64*port +: 64], 1'b1);
+              break;
+            end
+          end
+        end
+      end
+    end
+    cell_in_valid <= valid_next;
+    cell_in_group <= group_next;
+    cell_in_data <= data_next;
+  end
+
+  // allocation model: it runs ALLOCATION_LEAD edges behind the pins, predicts the grants of each
+  // allocation cycle from the state the tile held, and then follows the grants it saw
+  int model_count [PORTS][GROUP_CODES];
+  int offer_pointer [PORTS][PORTS];
+  int grant_pointer [PORTS];
+  int accept_pointer [PORTS];
+  credit_t credit_log [PORTS][$];
+  longint masked_cycle [PORTS][$];
+  int seen_source [PORTS];
+  int seen_group [PORTS];
+  longint exact_skip_from = NEVER;
+  longint exact_skip_until = NEVER;
+  longint grants_checked = 0;
+
+  function automatic void reset_allocation_model();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int group = 0; group < GROUP_CODES; group++) model_count[port][group] = 0;
+      for (int other = 0; other < PORTS; other++) offer_pointer[port][other] = 0;
+      grant_pointer[port] = 0;
+      accept_pointer[port] = 0;
+      credit_log[port].delete();
+      masked_cycle[port].delete();
+      seen_source[port] = -1;
+      seen_group[port] = -1;
+    end
+  endfunction
+
+  function automatic string grant_text(int source, int group);
+    return source < 0 ? "nothing" : $sformatf("input %0d group %0d", source, group);
+  endfunction
+
+  function automatic void model_step(longint allocation);
+    int offer [PORTS][PORTS];
+    int granted [PORTS];
+    int accepted [PORTS];
+    int total [PORTS];
+    int seen_at_input [PORTS];
+    bit masked [PORTS];
+    bit eligible [PORTS][GROUP_CODES];
+    int predicted;
+    int predicted_group;
+    int output_port;
+    credit_t credit;
+
+    for (int port = 0; port < PORTS; port++) seen_at_input[port] = -1;
+    for (int port = 0; port < PORTS; port++)
+      if (seen_source[port] >= 0) seen_at_input[seen_source[port]] = seen_group[port];
+
+    for (int port = 0; port < PORTS; port++) begin
+      masked[port] = 1'b0;
+      while (masked_cycle[port].size() > 0 && masked_cycle[port][0] < allocation) void'(masked_cycle[port].pop_front());
+      if (masked_cycle[port].size() > 0 && masked_cycle[port][0] == allocation) begin
+        masked[port] = 1'b1;
+        void'(masked_cycle[port].pop_front());
+      end
+      total[port] = 0;
+      for (int group = 0; group < groups; group++) total[port] += model_count[port][group];
+    end
+
+    // eligibility from the state at the edge before
+    for (int port = 0; port < PORTS; port++)
+      for (int group = 0; group < groups; group++) begin
+        bit has_cell = seen_at_input[port] == group
+                       || (expected[port][group].size() > 0 && expected[port][group][0].sampled <= allocation - 2);
+        output_port = route_new[port][group];
+        eligible[port][group] = has_cell && !masked[port] && model_count[output_port][group] < limit_value[group]
+                                && total[output_port] < DOWNSTREAM_ENTRIES;
+      end
+
+    // request, grant, accept
+    for (int port = 0; port < PORTS; port++)
+      for (int target = 0; target < PORTS; target++) begin
+        offer[port][target] = -1;
+        for (int step = 0; step < groups; step++) begin
+          int group = (offer_pointer[port][target] + step) % groups;
+          if (eligible[port][group] && route_new[port][group] == target) begin
+            offer[port][target] = group;
+            break;
+          end
+        end
+      end
+    for (int target = 0; target < PORTS; target++) begin
+      granted[target] = -1;
+      for (int step = 0; step < PORTS; step++) begin
+        int port = (grant_pointer[target] + step) % PORTS;
+        if (offer[port][target] >= 0) begin
+          granted[target] = port;
+          break;
+        end
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      accepted[port] = -1;
+      for (int step = 0; step < PORTS; step++) begin
+        int target = (accept_pointer[port] + step) % PORTS;
+        if (granted[target] == port) begin
+          accepted[port] = target;
+          break;
+        end
+      end
+    end
+
+    if (!(allocation >= exact_skip_from && allocation <= exact_skip_until)) begin
+      for (int target = 0; target < PORTS; target++) begin
+        predicted = granted[target] >= 0 && accepted[granted[target]] == target ? granted[target] : -1;
+        predicted_group = predicted >= 0 ? offer[predicted][target] : -1;
+        if (predicted != seen_source[target] || predicted_group != seen_group[target])
+          fail($sformatf("allocation cycle %0d, output %0d: expected a grant to %s, the tile sent %s",
+                         allocation, target, grant_text(predicted, predicted_group),
+                         grant_text(seen_source[target], seen_group[target])));
+        else if (predicted >= 0) grants_checked++;
+      end
+    end
+
+    // follow what the tile did
+    for (int target = 0; target < PORTS; target++) begin
+      if (seen_source[target] < 0) continue;
+      accept_pointer[seen_source[target]] = (target + 1) % PORTS;
+      grant_pointer[target] = (seen_source[target] + 1) % PORTS;
+      offer_pointer[seen_source[target]][target] = (seen_group[target] + 1) % groups;
+    end
+
+    // outstanding counts: a credit is judged against the count before the edge
+    for (int target = 0; target < PORTS; target++) begin
+      while (credit_log[target].size() > 0 && credit_log[target][0].due < allocation - 1) void'(credit_log[target].pop_front());
+      if (credit_log[target].size() > 0 && credit_log[target][0].due == allocation - 1) begin
+        credit = credit_log[target].pop_front();
+        if (credit.group >= groups || model_count[target][credit.group] == 0) expected_drop_credit[target]++;
+        else model_count[target][credit.group]--;
+      end
+      if (seen_source[target] >= 0) model_count[target][seen_group[target]]++;
+    end
+  endfunction
+
+  // downstream receivers: check each cell and return its credit a tile later
+  function automatic void receive(int output_port, int group, logic [63:0] data);
+    queued_cell_t stored;
+    credit_t credit;
+    longint credit_edge;
+    int source = -1;
+    int latency;
+    int total;
+    if (group >= groups) begin
+      fail($sformatf("output %0d: cell with group %0d at %0d groups", output_port, group, groups));
+      return;
+    end
+    for (int port = 0; port < PORTS; port++)
+      if (expected[port][group].size() > 0 && expected[port][group][0].data == data) source = port;
+    if (source < 0) begin
+      fail($sformatf("output %0d: group %0d payload %016h is no queue's next cell (%s)",
+                     output_port, group, data, locate(data)));
+      return;
+    end
+    stored = expected[source][group].pop_front();
+    cells_waiting--;
+    seen_source[output_port] = source;
+    seen_group[output_port] = group;
+    last_delivery = cycle;
+
+    if (!route_allowed(source, group, output_port, cycle - ALLOCATION_LEAD))
+      fail($sformatf("input %0d group %0d: cell left on output %0d, table names %0d",
+                     source, group, output_port, route_new[source][group]));
+
+    if (credit_seen[source][group].size() == 0) begin
+      fail($sformatf("input %0d group %0d: cell on output %0d without its credit upstream", source, group, output_port));
+    end else begin
+      credit_edge = credit_seen[source][group].pop_front();
+      if (credit_edge != cycle - CREDIT_LEAD)
+        fail($sformatf("input %0d group %0d: credit at edge %0d for the cell that left at edge %0d",
+                       source, group, credit_edge, cycle));
+    end
+
+    latency = int'(cycle - stored.sampled);
+    if (latency < latency_min) latency_min = latency;
+    if (latency > latency_max) latency_max = latency;
+
+    held[output_port][group]++;
+    held_total[output_port]++;
+    if (held[output_port][group] > held_peak[output_port][group]) held_peak[output_port][group] = held[output_port][group];
+    if (held_total[output_port] > total_peak[output_port]) total_peak[output_port] = held_total[output_port];
+    if (held[output_port][group] > group_bound[output_port][group])
+      fail($sformatf("output %0d: downstream holds %0d cells of group %0d, limit %0d",
+                     output_port, held[output_port][group], group, group_bound[output_port][group]));
+    if (held_total[output_port] > DOWNSTREAM_ENTRIES)
+      fail($sformatf("output %0d: downstream buffer of %0d entries overflows with %0d cells",
+                     output_port, DOWNSTREAM_ENTRIES, held_total[output_port]));
+
+    delivered[output_port]++;
+    delivered_from[output_port][source]++;
+    if (last_source[output_port] == source && last_arrival[output_port] == cycle - 1) repeats[output_port]++;
+    last_source[output_port] = source;
+    last_arrival[output_port] = cycle;
+
+    credit.group = group;
+    credit.due = cycle + LINK_DELAY + draw(credit_delay_max[output_port] + 1);
+    if (credit.due < last_due[output_port]) credit.due = last_due[output_port];
+    last_due[output_port] = credit.due;
+    pending_credits[output_port].push_back(credit);
+  endfunction
+
+  always @(posedge clk_core) begin : downstream
+    logic [9:0] valid_next;
+    logic [39:0] group_next;
+    credit_t credit;
+    valid_next = '0;
+    group_next = '0;
+    if (!rst_core_n) begin
+      if (core_reset_age >= 1 && (cell_out_valid != '0 || credit_out_valid != '0))
+        fail($sformatf("valid output during core reset (cells %b, credits %b)", cell_out_valid, credit_out_valid));
+    end else if (models_on) begin
+      for (int port = 0; port < PORTS; port++) begin
+        seen_source[port] = -1;
+        seen_group[port] = -1;
+      end
+      for (int port = 0; port < PORTS; port++)
+        if (cell_out_valid[port]) receive(port, int'(cell_out_group[4*port +: 4]), cell_out_data[64*port +: 64]);
+      model_step(cycle - ALLOCATION_LEAD);
+
+      for (int port = 0; port < PORTS; port++) begin
+        if (cycle + 1 < accept_edge) continue;
+        if (directed_credits[port].size() > 0 && directed_credits[port][0].due <= cycle + 1) begin
+          credit = directed_credits[port].pop_front();
+          valid_next[port] = 1'b1;
+          group_next[4*port +: 4] = 4'(credit.group);
+        end else if (pending_credits[port].size() > 0 && pending_credits[port][0].due <= cycle + 1
+                     && (!hold[port] || release_at[port] == cycle + 1)) begin
+          credit = pending_credits[port].pop_front();
+          valid_next[port] = 1'b1;
+          group_next[4*port +: 4] = 4'(credit.group);
+          held[port][credit.group]--;
+          held_total[port]--;
+        end
+        if (valid_next[port]) credit_log[port].push_back('{group: int'(group_next[4*port +: 4]), due: cycle + 1});
+      end
+
+      // a lowered limit binds once the cells granted under the old one have landed
+      for (int group = 0; group < groups; group++) begin
+        if (cycle < bound_settle[group]) continue;
+        for (int port = 0; port < PORTS; port++)
+          if (group_bound[port][group] > limit_value[group])
+            group_bound[port][group] = held[port][group] > limit_value[group] ? held[port][group] : limit_value[group];
+      end
+    end
+    credit_in_valid <= valid_next;
+    credit_in_group <= group_next;
+  end
+
+  // watchdogs
+  longint cycle_limit = 60000;
+  longint stall_limit = 3000;
+
+  always @(posedge clk_core) begin
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run still going after %0d clk_core cycles", cycle_limit));
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+    if (models_on && cells_waiting > 0 && cycle - last_delivery > stall_limit) begin
+      fail($sformatf("watchdog: %0d cells waiting and none delivered for %0d cycles", cells_waiting, stall_limit));
+      last_delivery = cycle;
+    end
+  end
+
+  // register port protocol
+  logic csr_ack_before = 1'b0;
+  logic csr_req_before = 1'b0;
+  logic [15:0] csr_rdata_before = '0;
+
+  always @(posedge clk_csr) begin
+    if (!rst_csr_n) begin
+      if (csr_reset_age >= 1 && csr_ack) fail("csr_ack high during clk_csr reset");
+    end else if (models_on) begin
+      if (csr_ack && !csr_ack_before && !csr_req_before) fail("csr_ack rose without a request");
+      if (!csr_ack && csr_ack_before && csr_req_before) fail("csr_ack fell while csr_req was still high");
+      if (csr_ack && csr_ack_before && !csr_req_before) fail("csr_ack stayed high after an edge that sampled csr_req low");
+      if (csr_ack && csr_ack_before && csr_rdata != csr_rdata_before) fail("csr_rdata changed while csr_ack was high");
+    end
+    csr_ack_before <= csr_ack;
+    csr_req_before <= csr_req;
+    csr_rdata_before <= csr_rdata;
+  end
+
+  // register port driver
+  localparam int CSR_TIMEOUT = 400;
+  localparam int CSR_ACK_EDGES = 6;
+  longint csr_request_edge = 0;
+  longint csr_ack_edge = 0;
+  realtime csr_done_time = -1.0;
+  realtime core_release_time = -1000.0;
+  int core_resets = 0;
+  int csr_resets = 0;
+
+  // A request raised at an edge is taken at the next one (C0) and csr_ack is seen high five
+  // edges after that (C4 registered, sampled at C5). at_once raises the request between edges,
+  // so that a reset release can be followed by an access in the very next clk_csr cycle.
+  task automatic csr_access(input bit write, input logic [7:0] address, input logic [15:0] value,
+                            output logic [15:0] data, output bit completed, input bit at_once = 1'b0);
+    int waited;
+    int resets_core;
+    int resets_csr;
+    bit timed;
+    completed = 1'b0;
+    data = '0;
+    if (!at_once && $realtime != csr_done_time) begin
+      @(posedge clk_csr);
+      while (csr_ack || !rst_csr_n) @(posedge clk_csr);
+    end
+    timed = !at_once && $realtime - core_release_time > 4.0 * CSR_PERIOD_NS;
+    resets_core = core_resets;
+    resets_csr = csr_resets;
+    csr_req <= 1'b1;
+    csr_we <= write;
+    csr_addr <= address;
+    csr_wdata <= value;
+    csr_request_edge = cycle;
+    waited = 0;
+    do begin
+      @(posedge clk_csr);
+      waited++;
+      if (!rst_csr_n) begin
+        csr_req <= 1'b0;
+        return;
+      end
+      if (waited > CSR_TIMEOUT) begin
+        fail($sformatf("register port: no csr_ack for %s of 0x%02h", write ? "write" : "read", address));
+        csr_req <= 1'b0;
+        return;
+      end
+    end while (!csr_ack);
+    data = csr_rdata;
+    csr_ack_edge = cycle;
+    if (timed && resets_core == core_resets && resets_csr == csr_resets && waited != CSR_ACK_EDGES)
+      fail($sformatf("register port: csr_ack for 0x%02h seen %0d clk_csr edges after the request, expected %0d",
+                     address, waited, CSR_ACK_EDGES));
+    csr_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk_csr);
+      waited++;
+      if (!rst_csr_n) return;
+      if (waited > CSR_TIMEOUT) begin
+        fail($sformatf("register port: csr_ack stays high after 0x%02h", address));
+        return;
+      end
+    end while (csr_ack);
+    csr_done_time = $realtime;
+    completed = 1'b1;
+  endtask
+
+  // a write returns the contents just before it
+  task automatic csr_write(input logic [7:0] address, input logic [15:0] value, input int old = -1, input string what = "");
+    logic [15:0] data;
+    bit completed;
+    csr_access(1'b1, address, value, data, completed);
+    if (!completed) fail($sformatf("register write of 0x%02h did not complete", address));
+    else if (old >= 0 && data !== 16'(old))
+      fail($sformatf("write of %s (0x%02h) returned %0d, expected its old contents %0d", what, address, data, old));
+  endtask
+
+  task automatic csr_read(input logic [7:0] address, output logic [15:0] data);
+    bit completed;
+    csr_access(1'b0, address, '0, data, completed);
+    if (!completed) fail($sformatf("register read of 0x%02h did not complete", address));
+  endtask
+
+  task automatic csr_expect(input logic [7:0] address, input int value, input string what);
+    logic [15:0] data;
+    csr_read(address, data);
+    if (data !== 16'(value)) fail($sformatf("%s (0x%02h) reads %0d, expected %0d", what, address, data, value));
+  endtask
+
+  // exact grant checks pause while a table or limit write may act
+  function automatic void pause_exact();
+    exact_skip_from = cycle - ALLOCATION_LEAD;
+    exact_skip_until = NEVER;
+  endfunction
+
+  function automatic void resume_exact(longint last_uncertain);
+    exact_skip_until = last_uncertain;
+  endfunction
+
+  // table and limit writes carry random bits above their field, which the tile must not read
+  task automatic write_route(int port, int group, int output_port);
+    logic [15:0] value = 16'(output_port) | (16'(draw(4096)) << 4);
+    string what = $sformatf("ROUTE[%0d][%0d]", port, group);
+    if (output_port >= PORTS) begin
+      csr_write(addr_route(port, group), value, route_new[port][group], what);
+      expected_bad_write++;
+      return;
+    end
+    route_old[port][group] = route_new[port][group];
+    route_new[port][group] = output_port;
+    route_from[port][group] = cycle;
+    route_until[port][group] = NEVER;
+    pause_exact();
+    csr_write(addr_route(port, group), value, route_old[port][group], what);
+    route_until[port][group] = csr_ack_edge;
+    resume_exact(csr_ack_edge + 2);
+  endtask
+
+  task automatic write_limit(int group, int limit);
+    logic [15:0] value = 16'(limit) | (16'(draw(512)) << 7);
+    string what = $sformatf("LIMIT[%0d]", group);
+    int old = limit_value[group];
+    if (limit > DOWNSTREAM_ENTRIES) begin
+      csr_write(addr_limit(group), value, old, what);
+      expected_bad_write++;
+      return;
+    end
+    for (int port = 0; port < PORTS; port++)
+      if (group_bound[port][group] < limit) group_bound[port][group] = limit;
+    limit_value[group] = limit;
+    bound_settle[group] = NEVER;
+    pause_exact();
+    csr_write(addr_limit(group), value, old, what);
+    bound_settle[group] = csr_ack_edge + 12;
+    resume_exact(csr_ack_edge + 2);
+  endtask
+
+  task automatic check_tables();
+    for (int group = 0; group < groups; group++) csr_expect(addr_limit(group), limit_value[group], $sformatf("LIMIT[%0d]", group));
+    for (int port = 0; port < PORTS; port++)
+      for (int group = 0; group < groups; group++)
+        csr_expect(addr_route(port, group), route_new[port][group], $sformatf("ROUTE[%0d][%0d]", port, group));
+  endtask
+
+  task automatic check_counters(input string when);
+    for (int port = 0; port < PORTS; port++)
+      csr_expect(addr_drop_group(port), saturated(expected_drop_group[port]), $sformatf("DROP_GROUP[%0d] %s", port, when));
+    for (int port = 0; port < PORTS; port++)
+      csr_expect(addr_drop_full(port), saturated(expected_drop_full[port]), $sformatf("DROP_FULL[%0d] %s", port, when));
+    for (int port = 0; port < PORTS; port++)
+      csr_expect(addr_drop_credit(port), saturated(expected_drop_credit[port]), $sformatf("DROP_CREDIT[%0d] %s", port, when));
+    csr_expect(ADDR_BAD_WRITE, saturated(expected_bad_write), $sformatf("BAD_WRITE %s", when));
+  endtask
+
+  // any data clears a counter
+  task automatic clear_counters();
+    for (int port = 0; port < PORTS; port++) begin
+      csr_write(addr_drop_group(port), 16'(random64()), saturated(expected_drop_group[port]), $sformatf("DROP_GROUP[%0d]", port));
+      csr_write(addr_drop_full(port), 16'(random64()), saturated(expected_drop_full[port]), $sformatf("DROP_FULL[%0d]", port));
+      csr_write(addr_drop_credit(port), 16'(random64()), saturated(expected_drop_credit[port]), $sformatf("DROP_CREDIT[%0d]", port));
+      expected_drop_group[port] = 0;
+      expected_drop_full[port] = 0;
+      expected_drop_credit[port] = 0;
+    end
+    csr_write(ADDR_BAD_WRITE, 16'(random64()), saturated(expected_bad_write), "BAD_WRITE");
+    expected_bad_write = 0;
+  endtask
+
+  // traffic helpers
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  function automatic void send_cell(int port, int group, longint at, send_kind_t kind = SEND_NORMAL);
+    directed_cell_t entry;
+    entry.group = group;
+    entry.data = random64();
+    entry.at = at;
+    entry.kind = kind;
+    directed[port].push_back(entry);
+  endfunction
+
+  function automatic void send_credit(int port, int group, longint at);
+    credit_t credit;
+    credit.group = group;
+    credit.due = at;
+    directed_credits[port].push_back(credit);
+  endfunction
+
+  function automatic void stream(int port, logic [GROUP_CODES-1:0] group_mask, int rate);
+    stream_groups[port] = group_mask;
+    stream_rate[port] = rate;
+  endfunction
+
+  function automatic void stop_traffic();
+    for (int port = 0; port < PORTS; port++) stream_rate[port] = 0;
+  endfunction
+
+  function automatic logic [GROUP_CODES-1:0] all_groups();
+    return GROUP_CODES'((1 << groups) - 1);
+  endfunction
+
+  function automatic bit quiet();
+    for (int port = 0; port < PORTS; port++) begin
+      if (directed[port].size() > 0 || directed_credits[port].size() > 0) return 1'b0;
+      if (pending_credits[port].size() > 0 || held_total[port] != 0) return 1'b0;
+      if (bad_pending[port].size() > 0) return 1'b0;
+      for (int group = 0; group < groups; group++) begin
+        if (credits[port][group] != reset_limit) return 1'b0;
+        if (credit_seen[port][group].size() > 0) return 1'b0;
+      end
+    end
+    return cells_waiting == 0;
+  endfunction
+
+  function automatic void report_leftovers();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int group = 0; group < groups; group++) begin
+        if (expected[port][group].size() > 0)
+          fail($sformatf("input %0d group %0d: %0d cells never delivered", port, group, expected[port][group].size()));
+        if (credits[port][group] != reset_limit)
+          fail($sformatf("input %0d group %0d: sender holds %0d of %0d credits", port, group, credits[port][group], reset_limit));
+        if (credit_seen[port][group].size() > 0)
+          fail($sformatf("input %0d group %0d: %0d credits returned for cells that never left", port, group,
+                         credit_seen[port][group].size()));
+      end
+      if (bad_pending[port].size() > 0)
+        fail($sformatf("input %0d: %0d credits of bad-group cells never returned", port, bad_pending[port].size()));
+      if (held_total[port] != 0 || pending_credits[port].size() > 0)
+        fail($sformatf("output %0d: %0d credits still held downstream", port, pending_credits[port].size()));
+    end
+  endfunction
+
+  task automatic drain(int budget = 3000);
+    int waited = 0;
+    stop_traffic();
+    for (int port = 0; port < PORTS; port++) hold[port] = 1'b0;
+    while (!quiet() && waited < budget) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!quiet()) begin
+      fail($sformatf("traffic did not drain within %0d cycles", budget));
+      report_leftovers();
+      flush_models();
+    end
+    wait_cycles(12);
+  endtask
+
+  // resets
+  task automatic release_core_reset();
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_release_time = $realtime;
+    accept_edge = cycle + ACCEPTING_EDGE - 1;
+  endtask
+
+  task automatic assert_core_reset();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_resets++;
+    accept_edge = NEVER;
+    reset_register_model();
+  endtask
+
+  task automatic pulse_csr_reset(int csr_cycles);
+    @(negedge clk_csr);
+    rst_csr_n = 1'b0;
+    csr_resets++;
+    repeat (csr_cycles) @(posedge clk_csr);
+    @(negedge clk_csr);
+    rst_csr_n = 1'b1;
+  endtask
+
+  task automatic start_run();
+    logic [15:0] info;
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_csr_n = 1'b0;
+    init_models();
+    reset_register_model();
+    repeat (3) @(posedge clk_csr);
+    @(negedge clk_csr);
+    rst_csr_n = 1'b1;
+    repeat (8) @(posedge clk_csr);
+    models_on = 1'b1;
+    release_core_reset();
+
+    csr_read(ADDR_INFO, info);
+    if (info[15:8] != INFO_ID || info[7:4] != 4'd0)
+      fail($sformatf("INFO reads %04h, expected A0 in [15:8] and 0 in [7:4]", info));
+    groups = int'(info[3:0]);
+    if (groups < 6 || groups > 12) begin
+      fail($sformatf("INFO gives %0d groups, outside 6 to 12", groups));
+      groups = 8;
+    end
+    reset_limit = BUFFER_ENTRIES / groups;
+    reset_register_model();
+    flush_models();
+    while (cycle < accept_edge) @(posedge clk_core);
+  endtask
+
+  task automatic finish_run();
+    wait_cycles(30);
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d mismatches in test %s", failures, test_name);
+    $finish;
+  endtask
+
+  `include "aldhibah_rtr_tests.svh"
+
+  initial begin : main
+    int seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = random_state ^ (64'(seed) * 64'h1000_0000_01b3);
+    for (int step = 0; step < 8; step++) void'(random64());
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "contention": test_contention();
+      "hotspot": test_hotspot();
+      "random": test_random();
+      "errors": test_errors();
+      "reconfig": test_reconfig();
+      "core_reset": test_core_reset();
+      "csr_reset": test_csr_reset();
+      "gaps": test_gaps();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
