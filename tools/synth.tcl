@@ -39,5 +39,12 @@ report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -group_count 200 -format end > $out/endpoints.txt
 report_checks -group_count 40 > $out/paths.txt
+
+# worst paths by class
+set sram [get_cells -filter is_macro]
+report_checks -from [all_inputs] -group_count 10 -format end > $out/inputs.txt
+report_checks -to [all_outputs] -group_count 10 -format end > $out/outputs.txt
+report_checks -through [get_pins -of_objects $sram -filter "direction == output"] -group_count 10 -format end > $out/sram_read.txt
+report_checks -to [get_pins -of_objects $sram -filter "direction == input"] -group_count 10 -format end > $out/sram_inputs.txt
 report_cell_usage -flat > $out/cell_usage.txt
 report_check_types > $out/electrical.txt
