@@ -55,23 +55,3 @@ proc register_output {inst} {
   }
   return NULL
 }
-
-# register behind a data pin, through buffers and inverters only
-proc source_register {iterm} {
-  set net [$iterm getNet]
-  while {$net != "NULL"} {
-    set driver [net_driver $net]
-    if {$driver == "NULL"} {
-      return NULL
-    }
-    set inst [$driver getInst]
-    if {[is_register $inst]} {
-      return $inst
-    }
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      return NULL
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return NULL
-}

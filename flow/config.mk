@@ -40,6 +40,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

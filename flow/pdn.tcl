@@ -5,30 +5,46 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# rails on M1 and M2, straps on M5 and M6 as the platform has them, and a mesh on M8 and M9
-# whose pins take the supply from the level above; M7 carries only the straps that join M6 to M8
+# rails on M1 and M2, straps on M5 and M6 as the platform has them, and a mesh on M8 and M9 whose
+# pins take the supply from the bumps above; each rail has 30% of M8 and of M9 (1.6 um every 5.4 um),
+# which the drop analysis with bumps 50 um apart needed to hold the east SRAMs' ground within 3%
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.456 -pitch 21.6 -offset 3.528
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+
+# M7 joins M6 to M8 only, and keeps off the reserved tracks (8 in every 24 from the first track in
+# the core): each strap is centred on a track in the middle of the 16 free ones of a group, VDD and
+# VSS four groups apart
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+lassign [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M7]] getGridPatternX 0] origin count step
+set origin [expr {double($origin) / $dbu}]
+set step [expr {double($step) / $dbu}]
+set first [expr {ceil(($core_x0 - $origin) / $step)}]
+set group_pitch [expr {24 * $step}]
+set m7_width 0.288
+set m7_centre [expr {$origin + ($first + 16) * $step}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch [expr {8 * $group_pitch}] \
+  -spacing [expr {4 * $group_pitch - $m7_width}] -offset [expr {$m7_centre - $core_x0}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # V6 arrays at the default pitch break the 45 nm cut spacing, and V8 arrays the M9 rules
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
-# each SRAM draws about 7.5 mW (12 mA a rail at 0.63 V); two M5 straps a rail cross all of its
-# M4 supply stripes, so that no strap carries more than 6 mA over at most half the SRAM's height
+# each SRAM draws about 7.5 mW (12 mA a rail at 0.63 V), the densest load of the tile; four M5
+# straps a rail cross all of its M4 supply stripes, so that none carries more than 3 mA
 define_pdn_grid -name sram -macro -cells {fakeregfile_64x64} -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) 0"
-add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 1.776 -pitch 4.0 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.688 -pitch 2.0 -offset 0.5 -snap_to_grid
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

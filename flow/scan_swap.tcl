@@ -12,26 +12,27 @@ foreach inst [$block getInsts] {
 }
 
 # synchronizer stages
-# a first stage takes its data straight from a register of the other clock, and a second stage
-# straight from a first stage; neither joins a chain, so none can end on a first stage
-set synchronizers {}
-foreach pass {first second} {
-  dict for {name clock} $registers {
-    set source [source_register [[$block findInst $name] findITerm D]]
-    if {$source == "NULL" || [dict exists $synchronizers $name]} {
-      continue
-    }
-    set source_name [$source getName]
-    if {$pass eq "first" && [dict get $registers $source_name] ne $clock} {
-      dict set synchronizers $name first
-    } elseif {$pass eq "second" && [dict exists $synchronizers $source_name]
-              && [dict get $synchronizers $source_name] eq "first"} {
-      dict set synchronizers $name second
-    }
+# the netlist is flat, so the instances of the two synchronizer modules are read from the RTL's
+# instantiations; none of their registers joins a chain, so no chain can end on a first stage
+set rtl [file join [file dirname [file dirname [file normalize [info script]]]] rtl]
+set synchronizer_instances {}
+foreach source [glob $rtl/*.sv] {
+  set source_file [open $source]
+  set text [read $source_file]
+  close $source_file
+  foreach {- module instance} [regexp -all -inline {\m(rtr_sync|rtr_reset_sync)\M\s*(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
+    lappend synchronizer_instances $instance
   }
 }
-dict for {name stage} $synchronizers {
-  puts "scan swap: synchronizer $stage stage $name ([dict get $registers $name]) stays out of the chains"
+puts "scan swap: synchronizer instances [lsort -unique $synchronizer_instances]"
+set synchronizers {}
+dict for {name clock} $registers {
+  foreach instance $synchronizer_instances {
+    if {[regexp "(^|\\.)${instance}\\." $name]} {
+      dict set synchronizers $name $instance
+      puts "scan swap: $name ($clock) stays out of the chains"
+    }
+  }
 }
 
 # swap

@@ -2,6 +2,7 @@
 """Holds the floorplan, the placement and the flow settings to the tile's floorplan and scan targets."""
 
 import argparse
+import pathlib
 import re
 import sys
 
@@ -271,6 +272,13 @@ def check_blockages(check, design, sizes):
             if y0 <= core[1] and y1 >= core[3]:
                 m7_rects.append((x0, x1))
     check.expect(spine, f"no partial blockage of {SPINE_DENSITY_PCT:.0f}% and {SPINE_WIDTH_UM} um over the middle of the core")
+    clashes = 0
+    for words in design["sections"].get("SPECIALNETS", []):
+        for index, word in enumerate(words[:-6]):
+            if word == "M7" and words[index + 2] == "+" and words[index + 3] == "SHAPE" and words[index + 5] == "(":
+                width, x = int(words[index + 1]), int(words[index + 6])
+                clashes += any(x0 < x + width / 2 and x - width / 2 < x1 for x0, x1 in m7_rects)
+    check.expect(clashes == 0, f"{clashes} M7 supply straps lie on reserved tracks")
     share = reserved_share(design, core, m7_rects)
     check.expect(abs(share - M7_RESERVED_SHARE) <= M7_SHARE_TOLERANCE,
                  f"M7 obstructions cover {100 * share:.1f}% of the tracks over the core, expected a third")
@@ -296,7 +304,14 @@ def check_outline(check, figures, stage):
                f"utilization {figures['utilization_pct']:.2f}% ({figures['utilization_without_taps_pct']:.2f}% without taps)")
 
 
-def check_chains(check, path, design):
+def synchronizer_instances(rtl):
+    """Instance names of the two synchronizer modules, from the RTL's instantiations."""
+    pattern = re.compile(r"\b(rtr_sync|rtr_reset_sync)\b\s*(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(")
+    return sorted({match.group(2) for source in pathlib.Path(rtl).glob("*.sv")
+                   for match in pattern.finditer(source.read_text())})
+
+
+def check_chains(check, path, design, rtl):
     print("scan chains")
     chains = []
     with open(path) as chain_file:
@@ -336,6 +351,14 @@ def check_chains(check, path, design):
     check.expect(broken == 0, f"{broken} chain links where SI is not on the QN net of the register before")
     unconnected = sum(1 for name in scan_registers if (name, "SE") not in nets)
     check.expect(unconnected == 0, f"{unconnected} scan registers without a scan enable")
+    instances = synchronizer_instances(rtl)
+    inside = re.compile(r"(^|\.)(" + "|".join(map(re.escape, instances)) + r")\.")
+    synchronizers = [name for name, master in masters.items()
+                     if instances and inside.search(name) and re.match(r"(DFF|SDF)", master)]
+    check.expect(instances and synchronizers, f"no synchronizer registers found for the instances {instances}")
+    chained = [name for name in synchronizers if name in set(listed) or masters[name].startswith("SDF")]
+    check.expect(not chained, f"synchronizer registers in chains or swapped: {chained[:4]}")
+    check.note(f"{len(synchronizers)} synchronizer registers of {', '.join(instances)} stay out of the chains")
     lengths = ", ".join(str(len(chain["registers"])) for chain in chains)
     check.note(f"{len(chains)} chains, lengths {lengths}")
 
@@ -347,6 +370,8 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's design configuration")
     parser.add_argument("--chains", help="scan chain order written by the stitch")
     parser.add_argument("--lef", nargs="+", default=[], help="technology, cell and macro LEF files")
+    parser.add_argument("--rtl", default=str(pathlib.Path(__file__).resolve().parent.parent / "rtl"),
+                        help="folder of the RTL, for the synchronizer instances")
     parser.add_argument("--only", choices=["pins", "settings"], help="judge one part of a fragment")
     args = parser.parse_args()
 
@@ -374,7 +399,7 @@ def main():
         check_macros(check, placed, sizes, settings)
         check_blockages(check, placed, sizes)
         if args.chains:
-            check_chains(check, args.chains, placed)
+            check_chains(check, args.chains, placed, args.rtl)
 
     for failure in check.failures:
         print(f"FAIL {failure}")
