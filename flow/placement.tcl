@@ -6,7 +6,7 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 
 # crossbar spine
-# about 755 nets run along the spine, so it is 24 um wide at half density to leave tracks for them
+# about 780 nets run along the spine, so it is 24 um wide at half density to leave tracks for them
 set spine_width 24.0
 create_blockage -max_density 50 -region [list \
   [expr {$middle - $spine_width / 2.0}] $core_y0 [expr {$middle + $spine_width / 2.0}] $core_y1]
