@@ -6,7 +6,7 @@ module rtr_alloc #(
   input  logic                                   clk,
   input  logic                                   rst_n,
 
-  // arrivals and bad-cell credit slots from the ingress
+  // arrivals, and the mask of a bad-group cell's credit slot, from the ingress
   input  logic [NUM_PORTS-1:0]                   enqueue_valid,
   input  logic [NUM_PORTS*GROUP_BITS-1:0]        enqueue_group,
   input  logic [NUM_PORTS-1:0]                   request_mask,
@@ -51,10 +51,9 @@ module rtr_alloc #(
   assign arrival_group = enqueue_group;
   assign return_group = credit_group;
 
-  // registered flags of the loop
-  logic [NUM_PORTS-1:0][NUM_GROUPS-1:0] queued;
+  // registered flags of the loop: queue ready to request, credit open at the output
+  logic [NUM_PORTS-1:0][NUM_GROUPS-1:0] ready;
   logic [NUM_PORTS-1:0][NUM_GROUPS-1:0] open;
-  logic [NUM_PORTS-1:0] room;
 
   // loop
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_GROUPS-1:0] eligible;
@@ -67,8 +66,8 @@ module rtr_alloc #(
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] winner;
   logic [NUM_PORTS-1:0] busy;
   logic [NUM_PORTS-1:0] taken;
+  logic [NUM_PORTS-1:0][NUM_GROUPS-1:0] granted_group;
   logic [NUM_PORTS-1:0][NUM_GROUPS-1:0] departing;
-  logic [NUM_PORTS-1:0][NUM_GROUPS-1:0] sent;
   logic [NUM_PORTS-1:0][GROUP_BITS-1:0] departing_number;
   logic [NUM_PORTS-1:0][GROUP_BITS-1:0] sent_number;
 
@@ -76,9 +75,9 @@ module rtr_alloc #(
   for (genvar i = 0; i < NUM_PORTS; i++) begin : gen_request
     for (genvar o = 0; o < NUM_PORTS; o++) begin : gen_output
       for (genvar g = 0; g < NUM_GROUPS; g++) begin : gen_group
-        assign eligible[i][o][g] = queued[i][g] & route[i][g][o] & open[o][g];
+        assign eligible[i][o][g] = ready[i][g] & route[i][g][o] & open[o][g];
       end
-      assign request[o][i] = (|eligible[i][o]) & room[o] & ~request_mask[i];
+      assign request[o][i] = |eligible[i][o];
       assign offered[i][o] = granted[o][i];
       assign winner[o][i] = accepted[i][o];
     end
@@ -128,23 +127,30 @@ module rtr_alloc #(
     assign busy[i] = |offered[i];
   end
 
-  // accepted queues by input and by output
+  // the group each output sends if its grant is accepted, known beside the accept
+  always_comb begin
+    granted_group = '0;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        granted_group[o] = granted_group[o] | (pick[i][o] & {NUM_GROUPS{granted[o][i]}});
+      end
+      sent_number[o] = group_number(granted_group[o]) & {GROUP_BITS{taken[o]}};
+    end
+  end
+
+  // the queue each input sends from
   always_comb begin
     departing = '0;
-    sent = '0;
     departing_number = '0;
-    sent_number = '0;
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int o = 0; o < NUM_PORTS; o++) begin
         departing[i] = departing[i] | (pick[i][o] & {NUM_GROUPS{accepted[i][o]}});
-        sent[o] = sent[o] | (pick[i][o] & {NUM_GROUPS{accepted[i][o]}});
         departing_number[i] = departing_number[i] | (pick_number[i][o] & {GROUP_BITS{accepted[i][o]}});
-        sent_number[o] = sent_number[o] | (pick_number[i][o] & {GROUP_BITS{accepted[i][o]}});
       end
     end
   end
 
-  // queue occupancy
+  // queue occupancy; the ready flag also drops for the cycle whose credit slot a bad-group cell takes
   for (genvar i = 0; i < NUM_PORTS; i++) begin : gen_input
     for (genvar g = 0; g < NUM_GROUPS; g++) begin : gen_group
       logic [6:0] occupancy;
@@ -157,56 +163,63 @@ module rtr_alloc #(
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           occupancy <= '0;
-          queued[i][g] <= 1'b0;
+          ready[i][g] <= 1'b0;
         end else begin
           occupancy <= departing[i][g] ? filled - 7'd1 : filled;
-          queued[i][g] <= departing[i][g] ? (filled > 7'd1) : (filled != 7'd0);
+          ready[i][g] <= ~request_mask[i] & (departing[i][g] ? (filled > 7'd1) : (filled != 7'd0));
         end
       end
     end
   end
 
-  // cells sent and not yet credited, per output and group
+  // cells sent and not yet credited, per output and group, and their total
   for (genvar o = 0; o < NUM_PORTS; o++) begin : gen_output
     logic [NUM_GROUPS-1:0] returned;
     logic [6:0] in_flight;
     logic [6:0] in_flight_settled;
     logic [6:0] in_flight_raised;
+    logic room_settled;
+    logic room_raised;
+
+    assign in_flight_settled = in_flight - 7'(|returned);
+    assign in_flight_raised = in_flight_settled + 7'd1;
+    assign room_settled = in_flight_settled < DOWNSTREAM_ENTRIES;
+    assign room_raised = in_flight_raised < DOWNSTREAM_ENTRIES;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        in_flight <= '0;
+        drop_credit_event[o] <= 1'b0;
+      end else begin
+        in_flight <= taken[o] ? in_flight_raised : in_flight_settled;
+        drop_credit_event[o] <= credit_valid[o] & ~(|returned);
+      end
+    end
 
     for (genvar g = 0; g < NUM_GROUPS; g++) begin : gen_group
       logic [6:0] outstanding;
       logic [6:0] settled;
       logic [6:0] raised;
+      logic open_settled;
+      logic open_sending;
 
       // a credit with nothing outstanding is dropped
       assign returned[g] = credit_valid[o] & (return_group[o] == 4'(g)) & (outstanding != 7'd0);
       assign settled = outstanding - 7'(returned[g]);
       assign raised = settled + 7'd1;
 
+      // flag values for an idle output and for one whose grant is accepted
+      assign open_settled = (settled < limit[g]) & room_settled;
+      assign open_sending = (granted_group[o][g] ? (raised < limit[g]) : (settled < limit[g])) & room_raised;
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           outstanding <= '0;
           open[o][g] <= 1'b0;
         end else begin
-          outstanding <= sent[o][g] ? raised : settled;
-          open[o][g] <= sent[o][g] ? (raised < limit[g]) : (settled < limit[g]);
+          outstanding <= (taken[o] & granted_group[o][g]) ? raised : settled;
+          open[o][g] <= taken[o] ? open_sending : open_settled;
         end
-      end
-    end
-
-    // total toward the downstream buffer
-    assign in_flight_settled = in_flight - 7'(|returned);
-    assign in_flight_raised = in_flight_settled + 7'd1;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        in_flight <= '0;
-        room[o] <= 1'b0;
-        drop_credit_event[o] <= 1'b0;
-      end else begin
-        in_flight <= taken[o] ? in_flight_raised : in_flight_settled;
-        room[o] <= taken[o] ? (in_flight_raised < DOWNSTREAM_ENTRIES) : (in_flight_settled < DOWNSTREAM_ENTRIES);
-        drop_credit_event[o] <= credit_valid[o] & ~(|returned);
       end
     end
   end

@@ -164,6 +164,9 @@ module rtr_ingress #(
     .write_data(arrival_data)
   );
 
+  // a refused cell's credit takes the slot of a dequeue, so the allocator masks this input's requests in that cycle
+  assign request_mask = arrival_valid & ~group_ok;
+
   // dropped cells
   logic refused_valid;
   logic refused_valid_late;
@@ -177,7 +180,7 @@ module rtr_ingress #(
       refused_valid_late <= 1'b0;
       overflow <= 1'b0;
     end else begin
-      refused_valid <= arrival_valid & ~group_ok;
+      refused_valid <= request_mask;
       refused_valid_late <= refused_valid;
       overflow <= arrival_valid & group_ok & ~space;
     end
@@ -188,8 +191,6 @@ module rtr_ingress #(
     refused_group_late <= refused_group;
   end
 
-  // a refused cell's credit takes the slot of a dequeue, whose requests are masked
-  assign request_mask = refused_valid;
   assign drop_group_event = refused_valid;
   assign drop_full_event = overflow;
 
