@@ -27,6 +27,8 @@ MEASURE_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
 CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 MEASURE = python3 scripts/measure_layout.py $(1) --lef $(CHECK_LEFS)
+# for example --hold-pattern, where an ECO names its hold buffers otherwise than the router
+MEASURE_OPTIONS ?=
 CLOCK_REPORT := $(CHECKS_DIR)/clocks.txt
 
 .PHONY: scan-flush scan-flush-broken xcheck xcheck-broken measure measure-clocks measure-cases checks
@@ -92,7 +94,7 @@ measure: $(MEASURE_DEF) $(if $(wildcard $(FINAL_DEF)),measure-clocks)
 	mkdir -p $(CHECKS_DIR)
 	$(if $(wildcard $(FINAL_DEF)),,@echo "no routed design yet: clock insertion delay and skew are not measured")
 	$(call MEASURE,$(MEASURE_DEF) --floorplan $(FLOORPLAN_DEF_OUT) --json $(CHECKS_DIR)/measure.json \
-	    $(if $(wildcard $(FINAL_DEF)),--clock-report $(CLOCK_REPORT)))
+	    $(if $(wildcard $(FINAL_DEF)),--clock-report $(CLOCK_REPORT)) $(MEASURE_OPTIONS))
 
 # every limited measure must fail on its bad case, and only that measure
 measure-cases:
