@@ -11,6 +11,7 @@ all: place
 
 -include tools/synth.mk
 -include tools/layout.mk
+-include tools/checks.mk
 -include model/model.mk
 
 # function checks of the sign-off command on the RTL and bench
