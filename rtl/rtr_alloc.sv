@@ -51,7 +51,7 @@ module rtr_alloc #(
   assign arrival_group = enqueue_group;
   assign return_group = credit_group;
 
-  // registered flags of the loop: queue ready to request, credit open at the output
+  // flags of the loop, registered from next-state values
   logic [NUM_PORTS-1:0][NUM_GROUPS-1:0] ready;
   logic [NUM_PORTS-1:0][NUM_GROUPS-1:0] open;
 
@@ -150,7 +150,7 @@ module rtr_alloc #(
     end
   end
 
-  // queue occupancy; the ready flag also drops for the cycle whose credit slot a bad-group cell takes
+  // queue occupancy
   for (genvar i = 0; i < NUM_PORTS; i++) begin : gen_input
     for (genvar g = 0; g < NUM_GROUPS; g++) begin : gen_group
       logic [6:0] occupancy;
@@ -160,6 +160,7 @@ module rtr_alloc #(
       assign arriving = enqueue_valid[i] & (arrival_group[i] == GROUP_BITS'(g));
       assign filled = occupancy + 7'(arriving);
 
+      // a bad-group cell takes the credit slot of the next allocation cycle, so its input requests nothing then
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           occupancy <= '0;
