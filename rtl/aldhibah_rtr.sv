@@ -1,5 +1,5 @@
 module aldhibah_rtr #(
-  parameter int NUM_GROUPS = 8
+  parameter int NUM_GROUPS = 6
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -1,6 +1,6 @@
 module rtr_alloc #(
   parameter int NUM_PORTS = 10,
-  parameter int NUM_GROUPS = 8,
+  parameter int NUM_GROUPS = 6,
   parameter int GROUP_BITS = $clog2(NUM_GROUPS)
 ) (
   input  logic                                   clk,

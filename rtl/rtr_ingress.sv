@@ -1,5 +1,5 @@
 module rtr_ingress #(
-  parameter int NUM_GROUPS = 8,
+  parameter int NUM_GROUPS = 6,
   parameter int GROUP_BITS = $clog2(NUM_GROUPS)
 ) (
   input  logic                  clk,
