@@ -1,3 +1,5 @@
+import importlib.util
+import pathlib
 import random
 
 import pytest
@@ -24,6 +26,8 @@ from aldhibah_model import (
 )
 
 RESET_LIMIT = reset_limit(NUM_GROUPS)
+
+REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 
 
 def payload(port, number):
@@ -484,3 +488,14 @@ def test_chain_with_one_tile_reset_hangs_its_link():
     assert first.occupancy[0][0] == RESET_LIMIT
     assert middle.read(ADDRESS_DROP_CREDIT) == RESET_LIMIT
 
+
+# generated vectors
+
+
+def test_committed_vectors_match_the_model():
+    path = REPOSITORY / "tests" / "cases" / "gen_vectors.py"
+    spec = importlib.util.spec_from_file_location("gen_vectors", path)
+    generator = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(generator)
+    for name, text in generator.render(generator.generate()).items():
+        assert (REPOSITORY / "tests" / "cases" / name).read_text() == text, name

@@ -1,0 +1,174 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import random
+import sys
+
+HERE = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parent.parent / "model"))
+
+from aldhibah_model import (  # noqa: E402
+    ADDRESS_BAD_WRITE,
+    ADDRESS_DROP_CREDIT,
+    ADDRESS_DROP_FULL,
+    ADDRESS_DROP_GROUP,
+    ADDRESS_INFO,
+    FIRST_ACCEPTING_EDGE,
+    NUM_GROUPS,
+    NUM_PORTS,
+    Sink,
+    Source,
+    Tile,
+    limit_address,
+    route_address,
+)
+
+SEED = 1
+GROUPS = NUM_GROUPS
+EDGES = 2000
+DRAIN = 250
+LOAD = 0.55
+BAD_CELL_RATE = 0.004
+BAD_CREDIT_RATE = 0.003
+DELAYS = [4] * 6 + [5, 6, 8, 12, 20, 40]
+STALLED_OUTPUT = 0
+STALL = range(600, 900)
+
+
+def random_tables(rng, num_groups):
+    """Every output is fed, and every group reaches the stalled output from
+    some input, so that its total outstanding meets the downstream bound."""
+    while True:
+        route = [[rng.randrange(NUM_PORTS) for _ in range(num_groups)] for _ in range(NUM_PORTS)]
+        for g in range(num_groups):
+            route[rng.randrange(NUM_PORTS)][g] = STALLED_OUTPUT
+        if {o for row in route for o in row} == set(range(NUM_PORTS)):
+            return route
+
+
+def random_limits(rng, num_groups):
+    """Limits that sum to more than 64, so that the total bound binds first."""
+    while True:
+        limits = [rng.randrange(4, 17) for _ in range(num_groups)]
+        if sum(limits) > 64:
+            return limits
+
+
+def generate(seed=SEED, num_groups=GROUPS, edges=EDGES, drain=DRAIN):
+    rng = random.Random(seed)
+    tile = Tile(num_groups)
+
+    # register writes before traffic, one of them refused
+    route = random_tables(rng, num_groups)
+    writes = [(route_address(i, g), route[i][g]) for i in range(NUM_PORTS) for g in range(num_groups)]
+    writes += [(limit_address(g), limit) for g, limit in enumerate(random_limits(rng, num_groups))]
+    writes.append((route_address(rng.randrange(NUM_PORTS), 0), 12))
+    for write in writes:
+        tile.clock(write=write)
+    while tile.edge_number < FIRST_ACCEPTING_EDGE - 1:
+        tile.clock()
+
+    # traffic, then a drain with credits only
+    sources = [Source(num_groups) for _ in range(NUM_PORTS)]
+    sinks = [Sink() for _ in range(NUM_PORTS)]
+    stimulus = []
+    expected = []
+    for edge in range(edges):
+        traffic = edge < edges - drain
+        for port, source in enumerate(sources):
+            if traffic and len(source.pending) < 8 and rng.random() < LOAD:
+                if num_groups < 16 and rng.random() < BAD_CELL_RATE:
+                    group = rng.randrange(num_groups, 16)
+                else:
+                    group = rng.randrange(num_groups)
+                source.offer(group, rng.getrandbits(64))
+        cells = [source.drive(edge) for source in sources]
+
+        credits = [sink.drive(edge) for sink in sinks]
+        for port in range(NUM_PORTS):
+            if traffic and credits[port] is None and num_groups < 16 and rng.random() < BAD_CREDIT_RATE:
+                credits[port] = rng.randrange(num_groups, 16)
+
+        cell_out, credit_out = tile.outputs()
+        stimulus.append((cells, credits))
+        expected.append((cell_out, credit_out))
+        for port in range(NUM_PORTS):
+            sinks[port].delay = rng.choice(DELAYS)
+            if port == STALLED_OUTPUT and edge in STALL:
+                sinks[port].delay += STALL.stop - edge
+            sinks[port].observe(edge, cell_out[port])
+            sources[port].observe(credit_out[port])
+        tile.clock(cells, credits)
+
+    if not (tile.idle() and not any(tile.total) and not any(s.pending for s in sources)):
+        raise RuntimeError("traffic did not drain; lengthen the drain")
+
+    # reads after traffic
+    addresses = [ADDRESS_INFO]
+    addresses += [limit_address(g) for g in range(num_groups)]
+    addresses += [route_address(i, g) for i in range(NUM_PORTS) for g in range(num_groups)]
+    for base in (ADDRESS_DROP_GROUP, ADDRESS_DROP_FULL, ADDRESS_DROP_CREDIT):
+        addresses += [base + p for p in range(NUM_PORTS)]
+    addresses.append(ADDRESS_BAD_WRITE)
+    reads = [(address, tile.read(address)) for address in addresses]
+
+    return {
+        "seed": seed,
+        "num_groups": num_groups,
+        "edges": edges,
+        "writes": writes,
+        "stimulus": stimulus,
+        "expected": expected,
+        "reads": reads,
+    }
+
+
+def port_word(cells, credits):
+    word = 1 << 11
+    for p in range(NUM_PORTS):
+        if cells[p] is not None:
+            group, data = cells[p]
+            word |= 1 << p
+            word |= group << (12 + 4 * p)
+            word |= data << (52 + 64 * p)
+        if credits[p] is not None:
+            word |= 1 << (692 + p)
+            word |= credits[p] << (704 + 4 * p)
+    return f"{word:0186x}"
+
+
+def register_word(address, data):
+    return f"{(1 << 24) | (address << 16) | data:07x}"
+
+
+def render(result):
+    header = (f"// generated by tests/cases/gen_vectors.py --seed {result['seed']} "
+              f"--groups {result['num_groups']} --edges {result['edges']}\n")
+    return {
+        "vectors_csr.hex": header + "".join(register_word(a, d) + "\n" for a, d in result["writes"]),
+        "vectors_stim.hex": header + "".join(port_word(c, k) + "\n" for c, k in result["stimulus"]),
+        "vectors_expect.hex": header + "".join(port_word(c, k) + "\n" for c, k in result["expected"]),
+        "vectors_final.hex": header + "".join(register_word(a, d) + "\n" for a, d in result["reads"]),
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the random-traffic vectors and their expected outputs")
+    parser.add_argument("--seed", type=int, default=SEED)
+    parser.add_argument("--groups", type=int, default=GROUPS)
+    parser.add_argument("--edges", type=int, default=EDGES)
+    parser.add_argument("--out", type=pathlib.Path, default=HERE)
+    args = parser.parse_args()
+
+    result = generate(args.seed, args.groups, args.edges)
+    for name, text in render(result).items():
+        (args.out / name).write_text(text)
+
+    cells_in = sum(c is not None for cells, _ in result["stimulus"] for c in cells)
+    cells_out = sum(c is not None for cells, _ in result["expected"] for c in cells)
+    print(f"{args.edges} edges, {cells_in} cells in, {cells_out} cells out, "
+          f"{len(result['writes'])} writes, {len(result['reads'])} reads")
+
+
+if __name__ == "__main__":
+    main()
