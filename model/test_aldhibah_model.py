@@ -6,7 +6,6 @@ import pytest
 
 from aldhibah_model import (
     ADDRESS_BAD_WRITE,
-    Allocator,
     ADDRESS_DROP_CREDIT,
     ADDRESS_DROP_FULL,
     ADDRESS_DROP_GROUP,
@@ -15,6 +14,7 @@ from aldhibah_model import (
     FIRST_ACCEPTING_EDGE,
     NUM_GROUPS,
     NUM_PORTS,
+    Allocator,
     Bench,
     ModelError,
     Sink,
