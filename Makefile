@@ -5,7 +5,7 @@ CONFIG := signoff/$(TOP).toml
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all test check-design model signoff clean
+.PHONY: all ci check-design check-function placed-netlist-eqcheck clean
 
 all: place
 
@@ -20,3 +20,24 @@ check-design:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# function checks with coverage and mutants, as CI runs them
+check-function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+# the placed netlist proved equal to the RTL
+placed-netlist-eqcheck: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+
+# the test command: every step runs, and the summary line counts them
+CI_STEPS := check-function model-test synth place early layout-check layout-check-cases placed-netlist-eqcheck checks
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
