@@ -59,7 +59,14 @@
       "+test=reconfig",
       "+test=core_reset",
       "+test=csr_reset",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=vectors"
+    ],
+    "data": [
+      "tests/cases/vectors_stim.hex",
+      "tests/cases/vectors_expect.hex",
+      "tests/cases/vectors_csr.hex",
+      "tests/cases/vectors_final.hex"
     ]
   },
   "spec": "doc/plan.rst",

@@ -78,12 +78,14 @@ module aldhibah_rtr_tb;
 
   function automatic void fail(string reason);
     failures++;
-    $display("BENCH FAIL: %s (test %s, clk_core edge %0d, %0t)", reason, test_name, cycle, $realtime);
+    $display("BENCH FAIL: %s (clk_core edge %0d)", reason, cycle);
+  endfunction
+
+  always @(posedge clk_core)
     if (failures >= 20) begin
-      $display("BENCH FAIL: stopped after %0d mismatches", failures);
+      $display("BENCH FAIL: stopped after %0d mismatches in test %s", failures, test_name);
       $finish;
     end
-  endfunction
 
   function automatic void note(string text);
     $display("note: %s", text);
@@ -105,6 +107,10 @@ module aldhibah_rtr_tb;
     value = random64();
     return int'(value[62:31] % 32'(range));
   endfunction
+
+  // Loop bounds are variables, so that the simulator compiles loops rather than unrolling them.
+  int ports = PORTS;
+  int group_codes = GROUP_CODES;
 
   // tile configuration as the bench knows it
   int groups = 0;
@@ -131,8 +137,8 @@ module aldhibah_rtr_tb;
   endfunction
 
   function automatic void reset_register_model();
-    for (int port = 0; port < PORTS; port++) begin
-      for (int group = 0; group < GROUP_CODES; group++) begin
+    for (int port = 0; port < ports; port++) begin
+      for (int group = 0; group < group_codes; group++) begin
         route_old[port][group] = reset_route(port, group);
         route_new[port][group] = reset_route(port, group);
         route_from[port][group] = 0;
@@ -143,7 +149,7 @@ module aldhibah_rtr_tb;
       expected_drop_full[port] = 0;
       expected_drop_credit[port] = 0;
     end
-    for (int group = 0; group < GROUP_CODES; group++) begin
+    for (int group = 0; group < group_codes; group++) begin
       limit_value[group] = reset_limit;
       bound_settle[group] = 0;
     end
@@ -159,9 +165,9 @@ module aldhibah_rtr_tb;
   endfunction
 
   // scoreboard
-  queued_cell_t expected [PORTS][GROUP_CODES][$];
-  longint credit_seen [PORTS][GROUP_CODES][$];
-  bad_cell_t bad_pending [PORTS][$];
+  queued_cell_t expected [GROUP_CODES][GROUP_CODES][$];
+  longint credit_seen [GROUP_CODES][GROUP_CODES][$];
+  bad_cell_t bad_pending [GROUP_CODES][$];
   int cells_waiting = 0;
   longint last_delivery = 0;
 
@@ -174,23 +180,23 @@ module aldhibah_rtr_tb;
   int latency_max = 0;
 
   function automatic string locate(logic [63:0] data);
-    for (int port = 0; port < PORTS; port++)
-      for (int group = 0; group < GROUP_CODES; group++)
-        for (int position = 0; position < expected[port][group].size(); position++)
-          if (expected[port][group][position].data == data)
+    for (int port = 0; port < ports; port++)
+      for (int group = 0; group < group_codes; group++)
+        for (int position = 0; position < expected[4'(port)][4'(group)].size(); position++)
+          if (expected[4'(port)][4'(group)][position].data == data)
             return $sformatf("input %0d group %0d at queue position %0d", port, group, position);
     return "no waiting cell";
   endfunction
 
   // upstream senders
   int credits [PORTS][GROUP_CODES];
-  directed_cell_t directed [PORTS][$];
+  directed_cell_t directed [GROUP_CODES][$];
   int stream_rate [PORTS];
   logic [GROUP_CODES-1:0] stream_groups [PORTS];
 
   // downstream receivers
-  credit_t pending_credits [PORTS][$];
-  credit_t directed_credits [PORTS][$];
+  credit_t pending_credits [GROUP_CODES][$];
+  credit_t directed_credits [GROUP_CODES][$];
   longint last_due [PORTS];
   int held [PORTS][GROUP_CODES];
   int held_total [PORTS];
@@ -201,17 +207,17 @@ module aldhibah_rtr_tb;
   longint release_at [PORTS];
 
   function automatic void flush_models();
-    for (int port = 0; port < PORTS; port++) begin
-      for (int group = 0; group < GROUP_CODES; group++) begin
-        expected[port][group].delete();
-        credit_seen[port][group].delete();
+    for (int port = 0; port < ports; port++) begin
+      for (int group = 0; group < group_codes; group++) begin
+        expected[4'(port)][4'(group)].delete();
+        credit_seen[4'(port)][4'(group)].delete();
         credits[port][group] = reset_limit;
         held[port][group] = 0;
       end
-      bad_pending[port].delete();
-      directed[port].delete();
-      pending_credits[port].delete();
-      directed_credits[port].delete();
+      bad_pending[4'(port)].delete();
+      directed[4'(port)].delete();
+      pending_credits[4'(port)].delete();
+      directed_credits[4'(port)].delete();
       held_total[port] = 0;
       last_due[port] = 0;
       release_at[port] = NEVER;
@@ -221,10 +227,10 @@ module aldhibah_rtr_tb;
   endfunction
 
   function automatic void clear_statistics();
-    for (int port = 0; port < PORTS; port++) begin
+    for (int port = 0; port < ports; port++) begin
       delivered[port] = 0;
-      for (int source = 0; source < PORTS; source++) delivered_from[port][source] = 0;
-      for (int group = 0; group < GROUP_CODES; group++) held_peak[port][group] = 0;
+      for (int source = 0; source < ports; source++) delivered_from[port][source] = 0;
+      for (int group = 0; group < group_codes; group++) held_peak[port][group] = 0;
       total_peak[port] = 0;
       last_source[port] = -1;
       last_arrival[port] = -10;
@@ -235,7 +241,7 @@ module aldhibah_rtr_tb;
   endfunction
 
   function automatic void init_models();
-    for (int port = 0; port < PORTS; port++) begin
+    for (int port = 0; port < ports; port++) begin
       stream_rate[port] = 0;
       stream_groups[port] = '0;
       credit_delay_max[port] = 0;
@@ -247,7 +253,7 @@ module aldhibah_rtr_tb;
 
   function automatic longint total_delivered();
     longint total = 0;
-    for (int port = 0; port < PORTS; port++) total += delivered[port];
+    for (int port = 0; port < ports; port++) total += delivered[port];
     return total;
   endfunction
 
@@ -259,6 +265,45 @@ module aldhibah_rtr_tb;
 
   always @(posedge clk_csr) csr_reset_age <= rst_csr_n ? 0 : csr_reset_age + 1;
 
+  // replay of the reference model's vectors: line k is sampled by the tile at edge
+  // replay_start + k, and the outputs sampled at that edge must equal expected line k
+  localparam int VECTOR_LINES = 4096;
+  localparam int REGISTER_LINES = 256;
+  logic [743:0] vector_stimulus [VECTOR_LINES];
+  logic [743:0] vector_expected [VECTOR_LINES];
+  logic [27:0] vector_writes [REGISTER_LINES];
+  logic [27:0] vector_reads [REGISTER_LINES];
+  bit replay_on = 1'b0;
+  longint replay_start = NEVER;
+  int replay_lines = 0;
+
+  function automatic logic [743:0] stimulus_line(longint edge_index);
+    longint line = edge_index - replay_start;
+    if (line < 0 || line >= replay_lines) return '0;
+    return vector_stimulus[int'(line)];
+  endfunction
+
+  function automatic void compare_line(longint edge_index);
+    longint line = edge_index - replay_start;
+    logic [743:0] wanted = line >= 0 && line < replay_lines ? vector_expected[int'(line)] : '0;
+    for (int port = 0; port < ports; port++) begin
+      logic [3:0] group = wanted[12 + 4*port +: 4];
+      logic [63:0] data = wanted[52 + 64*port +: 64];
+      logic [3:0] credit_group = wanted[704 + 4*port +: 4];
+      if (cell_out_valid[port] != wanted[port]
+          || (wanted[port] && (cell_out_group[4*port +: 4] != group || cell_out_data[64*port +: 64] != data)))
+        fail($sformatf("vector line %0d, output %0d: expected %s, the tile sent %s", line, port,
+                       wanted[port] ? $sformatf("group %0d payload %016h", group, data) : "no cell",
+                       cell_out_valid[port] ? $sformatf("group %0d payload %016h", cell_out_group[4*port +: 4],
+                                                        cell_out_data[64*port +: 64]) : "no cell"));
+      if (credit_out_valid[port] != wanted[692 + port]
+          || (wanted[692 + port] && credit_out_group[4*port +: 4] != credit_group))
+        fail($sformatf("vector line %0d, input %0d: expected %s, the tile returned %s", line, port,
+                       wanted[692 + port] ? $sformatf("a credit of group %0d", credit_group) : "no credit",
+                       credit_out_valid[port] ? $sformatf("a credit of group %0d", credit_out_group[4*port +: 4]) : "no credit"));
+    end
+  endfunction
+
   // upstream senders: take credits back and pick the next cell
   function automatic void take_credit(int port, int group);
     bad_cell_t bad;
@@ -267,14 +312,14 @@ module aldhibah_rtr_tb;
       if (credits[port][group] > reset_limit)
         fail($sformatf("input %0d: credit for group %0d with none spent (%0d held by the sender)",
                        port, group, credits[port][group]));
-      credit_seen[port][group].push_back(cycle);
+      credit_seen[4'(port)][4'(group)].push_back(cycle);
       return;
     end
-    if (bad_pending[port].size() == 0) begin
+    if (bad_pending[4'(port)].size() == 0) begin
       fail($sformatf("input %0d: credit for bad group %0d that no cell asked for", port, group));
       return;
     end
-    bad = bad_pending[port].pop_front();
+    bad = bad_pending[4'(port)].pop_front();
     if (bad.group != group)
       fail($sformatf("input %0d: credit for group %0d where bad group %0d was due", port, group, bad.group));
     if (cycle != bad.sampled + BAD_CREDIT_DELAY)
@@ -286,12 +331,14 @@ module aldhibah_rtr_tb;
     queued_cell_t stored;
     stored.data = data;
     stored.sampled = cycle + 1;
-    expected[port][group].push_back(stored);
+    expected[4'(port)][4'(group)].push_back(stored);
+    if (cells_waiting == 0) last_delivery = cycle;
     cells_waiting++;
     if (charge) credits[port][group]--;
   endfunction
 
   always @(posedge clk_core) begin : upstream
+    logic [743:0] word;
     logic [9:0] valid_next;
     logic [39:0] group_next;
     logic [639:0] data_next;
@@ -304,13 +351,18 @@ module aldhibah_rtr_tb;
     data_next = '0;
     if (!rst_core_n) begin
       flush_models();
+    end else if (replay_on) begin
+      word = stimulus_line(cycle + 1);
+      valid_next = word[9:0];
+      group_next = word[51:12];
+      data_next = word[691:52];
     end else if (models_on) begin
-      for (int port = 0; port < PORTS; port++) begin
+      for (int port = 0; port < ports; port++) begin
         if (credit_out_valid[port]) take_credit(port, int'(credit_out_group[4*port +: 4]));
         if (cycle + 1 < accept_edge) continue;
         sent = 1'b0;
-        if (directed[port].size() > 0 && directed[port][0].at <= cycle + 1) begin
-          entry = directed[port][0];
+        if (directed[4'(port)].size() > 0 && directed[4'(port)][0].at <= cycle + 1) begin
+          entry = directed[4'(port)][0];
           case (entry.kind)
             SEND_NORMAL: begin
               if (credits[port][entry.group] > 0) begin
@@ -323,14 +375,14 @@ module aldhibah_rtr_tb;
               sent = 1'b1;
             end
             SEND_BAD_GROUP: begin
-              bad_pending[port].push_back('{group: entry.group, sampled: cycle + 1});
-              masked_cycle[port].push_back(cycle + 3);
+              bad_pending[4'(port)].push_back('{group: entry.group, sampled: cycle + 1});
+              masked_cycle[4'(port)].push_back(cycle + 3);
               sent = 1'b1;
             end
             default: sent = 1'b1;
           endcase
           if (sent) begin
-            void'(directed[port].pop_front());
+            void'(directed[4'(port)].pop_front());
             valid_next[port] = 1'b1;
             group_next[4*port +: 4] = 4'(entry.group);
             data_next[64*port +: 64] = entry.data;
@@ -364,8 +416,8 @@ module aldhibah_rtr_tb;
   int offer_pointer [PORTS][PORTS];
   int grant_pointer [PORTS];
   int accept_pointer [PORTS];
-  credit_t credit_log [PORTS][$];
-  longint masked_cycle [PORTS][$];
+  credit_t credit_log [GROUP_CODES][$];
+  longint masked_cycle [GROUP_CODES][$];
   int seen_source [PORTS];
   int seen_group [PORTS];
   longint exact_skip_from = NEVER;
@@ -373,13 +425,13 @@ module aldhibah_rtr_tb;
   longint grants_checked = 0;
 
   function automatic void reset_allocation_model();
-    for (int port = 0; port < PORTS; port++) begin
-      for (int group = 0; group < GROUP_CODES; group++) model_count[port][group] = 0;
-      for (int other = 0; other < PORTS; other++) offer_pointer[port][other] = 0;
+    for (int port = 0; port < ports; port++) begin
+      for (int group = 0; group < group_codes; group++) model_count[port][group] = 0;
+      for (int other = 0; other < ports; other++) offer_pointer[port][other] = 0;
       grant_pointer[port] = 0;
       accept_pointer[port] = 0;
-      credit_log[port].delete();
-      masked_cycle[port].delete();
+      credit_log[4'(port)].delete();
+      masked_cycle[4'(port)].delete();
       seen_source[port] = -1;
       seen_group[port] = -1;
     end
@@ -402,34 +454,34 @@ module aldhibah_rtr_tb;
     int output_port;
     credit_t credit;
 
-    for (int port = 0; port < PORTS; port++) seen_at_input[port] = -1;
-    for (int port = 0; port < PORTS; port++)
+    for (int port = 0; port < ports; port++) seen_at_input[port] = -1;
+    for (int port = 0; port < ports; port++)
       if (seen_source[port] >= 0) seen_at_input[seen_source[port]] = seen_group[port];
 
-    for (int port = 0; port < PORTS; port++) begin
+    for (int port = 0; port < ports; port++) begin
       masked[port] = 1'b0;
-      while (masked_cycle[port].size() > 0 && masked_cycle[port][0] < allocation) void'(masked_cycle[port].pop_front());
-      if (masked_cycle[port].size() > 0 && masked_cycle[port][0] == allocation) begin
+      while (masked_cycle[4'(port)].size() > 0 && masked_cycle[4'(port)][0] < allocation) void'(masked_cycle[4'(port)].pop_front());
+      if (masked_cycle[4'(port)].size() > 0 && masked_cycle[4'(port)][0] == allocation) begin
         masked[port] = 1'b1;
-        void'(masked_cycle[port].pop_front());
+        void'(masked_cycle[4'(port)].pop_front());
       end
       total[port] = 0;
       for (int group = 0; group < groups; group++) total[port] += model_count[port][group];
     end
 
     // eligibility from the state at the edge before
-    for (int port = 0; port < PORTS; port++)
+    for (int port = 0; port < ports; port++)
       for (int group = 0; group < groups; group++) begin
         bit has_cell = seen_at_input[port] == group
-                       || (expected[port][group].size() > 0 && expected[port][group][0].sampled <= allocation - 2);
+                       || (expected[4'(port)][4'(group)].size() > 0 && expected[4'(port)][4'(group)][0].sampled <= allocation - 2);
         output_port = route_new[port][group];
         eligible[port][group] = has_cell && !masked[port] && model_count[output_port][group] < limit_value[group]
                                 && total[output_port] < DOWNSTREAM_ENTRIES;
       end
 
     // request, grant, accept
-    for (int port = 0; port < PORTS; port++)
-      for (int target = 0; target < PORTS; target++) begin
+    for (int port = 0; port < ports; port++)
+      for (int target = 0; target < ports; target++) begin
         offer[port][target] = -1;
         for (int step = 0; step < groups; step++) begin
           int group = (offer_pointer[port][target] + step) % groups;
@@ -439,9 +491,9 @@ module aldhibah_rtr_tb;
           end
         end
       end
-    for (int target = 0; target < PORTS; target++) begin
+    for (int target = 0; target < ports; target++) begin
       granted[target] = -1;
-      for (int step = 0; step < PORTS; step++) begin
+      for (int step = 0; step < ports; step++) begin
         int port = (grant_pointer[target] + step) % PORTS;
         if (offer[port][target] >= 0) begin
           granted[target] = port;
@@ -449,9 +501,9 @@ module aldhibah_rtr_tb;
         end
       end
     end
-    for (int port = 0; port < PORTS; port++) begin
+    for (int port = 0; port < ports; port++) begin
       accepted[port] = -1;
-      for (int step = 0; step < PORTS; step++) begin
+      for (int step = 0; step < ports; step++) begin
         int target = (accept_pointer[port] + step) % PORTS;
         if (granted[target] == port) begin
           accepted[port] = target;
@@ -461,7 +513,7 @@ module aldhibah_rtr_tb;
     end
 
     if (!(allocation >= exact_skip_from && allocation <= exact_skip_until)) begin
-      for (int target = 0; target < PORTS; target++) begin
+      for (int target = 0; target < ports; target++) begin
         predicted = granted[target] >= 0 && accepted[granted[target]] == target ? granted[target] : -1;
         predicted_group = predicted >= 0 ? offer[predicted][target] : -1;
         if (predicted != seen_source[target] || predicted_group != seen_group[target])
@@ -473,7 +525,7 @@ module aldhibah_rtr_tb;
     end
 
     // follow what the tile did
-    for (int target = 0; target < PORTS; target++) begin
+    for (int target = 0; target < ports; target++) begin
       if (seen_source[target] < 0) continue;
       accept_pointer[seen_source[target]] = (target + 1) % PORTS;
       grant_pointer[target] = (seen_source[target] + 1) % PORTS;
@@ -481,10 +533,10 @@ module aldhibah_rtr_tb;
     end
 
     // outstanding counts: a credit is judged against the count before the edge
-    for (int target = 0; target < PORTS; target++) begin
-      while (credit_log[target].size() > 0 && credit_log[target][0].due < allocation - 1) void'(credit_log[target].pop_front());
-      if (credit_log[target].size() > 0 && credit_log[target][0].due == allocation - 1) begin
-        credit = credit_log[target].pop_front();
+    for (int target = 0; target < ports; target++) begin
+      while (credit_log[4'(target)].size() > 0 && credit_log[4'(target)][0].due < allocation - 1) void'(credit_log[4'(target)].pop_front());
+      if (credit_log[4'(target)].size() > 0 && credit_log[4'(target)][0].due == allocation - 1) begin
+        credit = credit_log[4'(target)].pop_front();
         if (credit.group >= groups || model_count[target][credit.group] == 0) expected_drop_credit[target]++;
         else model_count[target][credit.group]--;
       end
@@ -504,14 +556,14 @@ module aldhibah_rtr_tb;
       fail($sformatf("output %0d: cell with group %0d at %0d groups", output_port, group, groups));
       return;
     end
-    for (int port = 0; port < PORTS; port++)
-      if (expected[port][group].size() > 0 && expected[port][group][0].data == data) source = port;
+    for (int port = 0; port < ports; port++)
+      if (expected[4'(port)][4'(group)].size() > 0 && expected[4'(port)][4'(group)][0].data == data) source = port;
     if (source < 0) begin
       fail($sformatf("output %0d: group %0d payload %016h is no queue's next cell (%s)",
                      output_port, group, data, locate(data)));
       return;
     end
-    stored = expected[source][group].pop_front();
+    stored = expected[4'(source)][4'(group)].pop_front();
     cells_waiting--;
     seen_source[output_port] = source;
     seen_group[output_port] = group;
@@ -521,10 +573,10 @@ module aldhibah_rtr_tb;
       fail($sformatf("input %0d group %0d: cell left on output %0d, table names %0d",
                      source, group, output_port, route_new[source][group]));
 
-    if (credit_seen[source][group].size() == 0) begin
+    if (credit_seen[4'(source)][4'(group)].size() == 0) begin
       fail($sformatf("input %0d group %0d: cell on output %0d without its credit upstream", source, group, output_port));
     end else begin
-      credit_edge = credit_seen[source][group].pop_front();
+      credit_edge = credit_seen[4'(source)][4'(group)].pop_front();
       if (credit_edge != cycle - CREDIT_LEAD)
         fail($sformatf("input %0d group %0d: credit at edge %0d for the cell that left at edge %0d",
                        source, group, credit_edge, cycle));
@@ -555,10 +607,11 @@ module aldhibah_rtr_tb;
     credit.due = cycle + LINK_DELAY + draw(credit_delay_max[output_port] + 1);
     if (credit.due < last_due[output_port]) credit.due = last_due[output_port];
     last_due[output_port] = credit.due;
-    pending_credits[output_port].push_back(credit);
+    pending_credits[4'(output_port)].push_back(credit);
   endfunction
 
   always @(posedge clk_core) begin : downstream
+    logic [743:0] word;
     logic [9:0] valid_next;
     logic [39:0] group_next;
     credit_t credit;
@@ -567,36 +620,41 @@ module aldhibah_rtr_tb;
     if (!rst_core_n) begin
       if (core_reset_age >= 1 && (cell_out_valid != '0 || credit_out_valid != '0))
         fail($sformatf("valid output during core reset (cells %b, credits %b)", cell_out_valid, credit_out_valid));
+    end else if (replay_on) begin
+      word = stimulus_line(cycle + 1);
+      compare_line(cycle);
+      valid_next = word[701:692];
+      group_next = word[743:704];
     end else if (models_on) begin
-      for (int port = 0; port < PORTS; port++) begin
+      for (int port = 0; port < ports; port++) begin
         seen_source[port] = -1;
         seen_group[port] = -1;
       end
-      for (int port = 0; port < PORTS; port++)
+      for (int port = 0; port < ports; port++)
         if (cell_out_valid[port]) receive(port, int'(cell_out_group[4*port +: 4]), cell_out_data[64*port +: 64]);
       model_step(cycle - ALLOCATION_LEAD);
 
-      for (int port = 0; port < PORTS; port++) begin
+      for (int port = 0; port < ports; port++) begin
         if (cycle + 1 < accept_edge) continue;
-        if (directed_credits[port].size() > 0 && directed_credits[port][0].due <= cycle + 1) begin
-          credit = directed_credits[port].pop_front();
+        if (directed_credits[4'(port)].size() > 0 && directed_credits[4'(port)][0].due <= cycle + 1) begin
+          credit = directed_credits[4'(port)].pop_front();
           valid_next[port] = 1'b1;
           group_next[4*port +: 4] = 4'(credit.group);
-        end else if (pending_credits[port].size() > 0 && pending_credits[port][0].due <= cycle + 1
+        end else if (pending_credits[4'(port)].size() > 0 && pending_credits[4'(port)][0].due <= cycle + 1
                      && (!hold[port] || release_at[port] == cycle + 1)) begin
-          credit = pending_credits[port].pop_front();
+          credit = pending_credits[4'(port)].pop_front();
           valid_next[port] = 1'b1;
           group_next[4*port +: 4] = 4'(credit.group);
           held[port][credit.group]--;
           held_total[port]--;
         end
-        if (valid_next[port]) credit_log[port].push_back('{group: int'(group_next[4*port +: 4]), due: cycle + 1});
+        if (valid_next[port]) credit_log[4'(port)].push_back('{group: int'(group_next[4*port +: 4]), due: cycle + 1});
       end
 
       // a lowered limit binds once the cells granted under the old one have landed
       for (int group = 0; group < groups; group++) begin
         if (cycle < bound_settle[group]) continue;
-        for (int port = 0; port < PORTS; port++)
+        for (int port = 0; port < ports; port++)
           if (group_bound[port][group] > limit_value[group])
             group_bound[port][group] = held[port][group] > limit_value[group] ? held[port][group] : limit_value[group];
       end
@@ -617,6 +675,11 @@ module aldhibah_rtr_tb;
     end
     if (models_on && cells_waiting > 0 && cycle - last_delivery > stall_limit) begin
       fail($sformatf("watchdog: %0d cells waiting and none delivered for %0d cycles", cells_waiting, stall_limit));
+      for (int port = 0; port < ports; port++)
+        for (int group = 0; group < groups; group++)
+          if (expected[4'(port)][4'(group)].size() > 0)
+            $display("note: input %0d group %0d holds %0d cells, the first sampled at edge %0d", port, group,
+                     expected[4'(port)][4'(group)].size(), expected[4'(port)][4'(group)][0].sampled);
       last_delivery = cycle;
     end
   end
@@ -649,12 +712,15 @@ module aldhibah_rtr_tb;
   realtime core_release_time = -1000.0;
   int core_resets = 0;
   int csr_resets = 0;
+  int resets_seen_by_port = 0;
 
   // A request raised at an edge is taken at the next one (C0) and csr_ack is seen high five
-  // edges after that (C4 registered, sampled at C5). at_once raises the request between edges,
-  // so that a reset release can be followed by an access in the very next clk_csr cycle.
-  task automatic csr_access(input bit write, input logic [7:0] address, input logic [15:0] value,
-                            output logic [15:0] data, output bit completed, input bit at_once = 1'b0);
+  // edges after that (C4 registered, sampled at C5). The first access after any reset may wait
+  // for the previous acknowledge to fall inside the port, so it is not timed. at_once raises the
+  // request between edges, so that a reset release can be followed by an access in the very next
+  // clk_csr cycle.
+  task automatic csr_handshake(input bit write, input logic [7:0] address, input logic [15:0] value,
+                               output logic [15:0] data, output bit completed, input bit at_once);
     int waited;
     int resets_core;
     int resets_csr;
@@ -665,7 +731,8 @@ module aldhibah_rtr_tb;
       @(posedge clk_csr);
       while (csr_ack || !rst_csr_n) @(posedge clk_csr);
     end
-    timed = !at_once && $realtime - core_release_time > 4.0 * CSR_PERIOD_NS;
+    timed = !at_once && rst_core_n && $realtime - core_release_time > 4.0 * CSR_PERIOD_NS
+            && resets_seen_by_port == core_resets + csr_resets;
     resets_core = core_resets;
     resets_csr = csr_resets;
     csr_req <= 1'b1;
@@ -704,7 +771,52 @@ module aldhibah_rtr_tb;
       end
     end while (csr_ack);
     csr_done_time = $realtime;
+    if (resets_core == core_resets && resets_csr == csr_resets) resets_seen_by_port = core_resets + csr_resets;
     completed = 1'b1;
+  endtask
+
+  // One process owns the port, so that the handshake is compiled once. Requests queue up in
+  // order, and each caller waits for its own ticket.
+  typedef struct {
+    bit write;
+    logic [7:0] address;
+    logic [15:0] value;
+    bit at_once;
+  } csr_request_t;
+
+  csr_request_t csr_queue [$];
+  logic [15:0] csr_results [int];
+  bit csr_outcomes [int];
+  int csr_submitted = 0;
+  int csr_finished = 0;
+
+  initial begin : register_port_driver
+    csr_request_t request;
+    logic [15:0] data;
+    bit completed;
+    forever begin
+      wait (csr_queue.size() > 0);
+      request = csr_queue[0];
+      csr_handshake(request.write, request.address, request.value, data, completed, request.at_once);
+      csr_results[csr_finished + 1] = data;
+      csr_outcomes[csr_finished + 1] = completed;
+      void'(csr_queue.pop_front());
+      csr_finished++;
+    end
+  end
+
+  function automatic int csr_submit(bit write, logic [7:0] address, logic [15:0] value, bit at_once);
+    csr_queue.push_back('{write: write, address: address, value: value, at_once: at_once});
+    csr_submitted++;
+    return csr_submitted;
+  endfunction
+
+  task automatic csr_access(input bit write, input logic [7:0] address, input logic [15:0] value,
+                            output logic [15:0] data, output bit completed, input bit at_once = 1'b0);
+    int ticket = csr_submit(write, address, value, at_once);
+    wait (csr_finished >= ticket);
+    data = csr_results[ticket];
+    completed = csr_outcomes[ticket];
   endtask
 
   // a write returns the contents just before it
@@ -727,6 +839,21 @@ module aldhibah_rtr_tb;
     logic [15:0] data;
     csr_read(address, data);
     if (data !== 16'(value)) fail($sformatf("%s (0x%02h) reads %0d, expected %0d", what, address, data, value));
+  endtask
+
+  // one access in the background, while the test drives resets around it
+  int background_ticket = 0;
+  logic [15:0] background_data = '0;
+  bit background_completed = 1'b0;
+
+  function automatic void start_background_access(bit write, logic [7:0] address, logic [15:0] value);
+    background_ticket = csr_submit(write, address, value, 1'b0);
+  endfunction
+
+  task automatic wait_background();
+    wait (csr_finished >= background_ticket);
+    background_data = csr_results[background_ticket];
+    background_completed = csr_outcomes[background_ticket];
   endtask
 
   // exact grant checks pause while a table or limit write may act
@@ -767,7 +894,7 @@ module aldhibah_rtr_tb;
       expected_bad_write++;
       return;
     end
-    for (int port = 0; port < PORTS; port++)
+    for (int port = 0; port < ports; port++)
       if (group_bound[port][group] < limit) group_bound[port][group] = limit;
     limit_value[group] = limit;
     bound_settle[group] = NEVER;
@@ -779,24 +906,24 @@ module aldhibah_rtr_tb;
 
   task automatic check_tables();
     for (int group = 0; group < groups; group++) csr_expect(addr_limit(group), limit_value[group], $sformatf("LIMIT[%0d]", group));
-    for (int port = 0; port < PORTS; port++)
+    for (int port = 0; port < ports; port++)
       for (int group = 0; group < groups; group++)
         csr_expect(addr_route(port, group), route_new[port][group], $sformatf("ROUTE[%0d][%0d]", port, group));
   endtask
 
   task automatic check_counters(input string when);
-    for (int port = 0; port < PORTS; port++)
+    for (int port = 0; port < ports; port++)
       csr_expect(addr_drop_group(port), saturated(expected_drop_group[port]), $sformatf("DROP_GROUP[%0d] %s", port, when));
-    for (int port = 0; port < PORTS; port++)
+    for (int port = 0; port < ports; port++)
       csr_expect(addr_drop_full(port), saturated(expected_drop_full[port]), $sformatf("DROP_FULL[%0d] %s", port, when));
-    for (int port = 0; port < PORTS; port++)
+    for (int port = 0; port < ports; port++)
       csr_expect(addr_drop_credit(port), saturated(expected_drop_credit[port]), $sformatf("DROP_CREDIT[%0d] %s", port, when));
     csr_expect(ADDR_BAD_WRITE, saturated(expected_bad_write), $sformatf("BAD_WRITE %s", when));
   endtask
 
   // any data clears a counter
   task automatic clear_counters();
-    for (int port = 0; port < PORTS; port++) begin
+    for (int port = 0; port < ports; port++) begin
       csr_write(addr_drop_group(port), 16'(random64()), saturated(expected_drop_group[port]), $sformatf("DROP_GROUP[%0d]", port));
       csr_write(addr_drop_full(port), 16'(random64()), saturated(expected_drop_full[port]), $sformatf("DROP_FULL[%0d]", port));
       csr_write(addr_drop_credit(port), 16'(random64()), saturated(expected_drop_credit[port]), $sformatf("DROP_CREDIT[%0d]", port));
@@ -819,14 +946,14 @@ module aldhibah_rtr_tb;
     entry.data = random64();
     entry.at = at;
     entry.kind = kind;
-    directed[port].push_back(entry);
+    directed[4'(port)].push_back(entry);
   endfunction
 
   function automatic void send_credit(int port, int group, longint at);
     credit_t credit;
     credit.group = group;
     credit.due = at;
-    directed_credits[port].push_back(credit);
+    directed_credits[4'(port)].push_back(credit);
   endfunction
 
   function automatic void stream(int port, logic [GROUP_CODES-1:0] group_mask, int rate);
@@ -835,7 +962,7 @@ module aldhibah_rtr_tb;
   endfunction
 
   function automatic void stop_traffic();
-    for (int port = 0; port < PORTS; port++) stream_rate[port] = 0;
+    for (int port = 0; port < ports; port++) stream_rate[port] = 0;
   endfunction
 
   function automatic logic [GROUP_CODES-1:0] all_groups();
@@ -843,40 +970,40 @@ module aldhibah_rtr_tb;
   endfunction
 
   function automatic bit quiet();
-    for (int port = 0; port < PORTS; port++) begin
-      if (directed[port].size() > 0 || directed_credits[port].size() > 0) return 1'b0;
-      if (pending_credits[port].size() > 0 || held_total[port] != 0) return 1'b0;
-      if (bad_pending[port].size() > 0) return 1'b0;
+    for (int port = 0; port < ports; port++) begin
+      if (directed[4'(port)].size() > 0 || directed_credits[4'(port)].size() > 0) return 1'b0;
+      if (pending_credits[4'(port)].size() > 0 || held_total[port] != 0) return 1'b0;
+      if (bad_pending[4'(port)].size() > 0) return 1'b0;
       for (int group = 0; group < groups; group++) begin
         if (credits[port][group] != reset_limit) return 1'b0;
-        if (credit_seen[port][group].size() > 0) return 1'b0;
+        if (credit_seen[4'(port)][4'(group)].size() > 0) return 1'b0;
       end
     end
     return cells_waiting == 0;
   endfunction
 
   function automatic void report_leftovers();
-    for (int port = 0; port < PORTS; port++) begin
+    for (int port = 0; port < ports; port++) begin
       for (int group = 0; group < groups; group++) begin
-        if (expected[port][group].size() > 0)
-          fail($sformatf("input %0d group %0d: %0d cells never delivered", port, group, expected[port][group].size()));
+        if (expected[4'(port)][4'(group)].size() > 0)
+          fail($sformatf("input %0d group %0d: %0d cells never delivered", port, group, expected[4'(port)][4'(group)].size()));
         if (credits[port][group] != reset_limit)
           fail($sformatf("input %0d group %0d: sender holds %0d of %0d credits", port, group, credits[port][group], reset_limit));
-        if (credit_seen[port][group].size() > 0)
+        if (credit_seen[4'(port)][4'(group)].size() > 0)
           fail($sformatf("input %0d group %0d: %0d credits returned for cells that never left", port, group,
-                         credit_seen[port][group].size()));
+                         credit_seen[4'(port)][4'(group)].size()));
       end
-      if (bad_pending[port].size() > 0)
-        fail($sformatf("input %0d: %0d credits of bad-group cells never returned", port, bad_pending[port].size()));
-      if (held_total[port] != 0 || pending_credits[port].size() > 0)
-        fail($sformatf("output %0d: %0d credits still held downstream", port, pending_credits[port].size()));
+      if (bad_pending[4'(port)].size() > 0)
+        fail($sformatf("input %0d: %0d credits of bad-group cells never returned", port, bad_pending[4'(port)].size()));
+      if (held_total[port] != 0 || pending_credits[4'(port)].size() > 0)
+        fail($sformatf("output %0d: %0d credits still held downstream", port, pending_credits[4'(port)].size()));
     end
   endfunction
 
   task automatic drain(int budget = 3000);
     int waited = 0;
     stop_traffic();
-    for (int port = 0; port < PORTS; port++) hold[port] = 1'b0;
+    for (int port = 0; port < ports; port++) hold[port] = 1'b0;
     while (!quiet() && waited < budget) begin
       @(posedge clk_core);
       waited++;
@@ -952,27 +1079,116 @@ module aldhibah_rtr_tb;
 
   `include "aldhibah_rtr_tests.svh"
 
+  // each test runs in a process of its own, which keeps every compiled process small
+  localparam string TESTS [11] = '{"workload", "latency", "contention", "hotspot", "random", "errors", "reconfig",
+                                   "core_reset", "csr_reset", "gaps", "vectors"};
+  bit test_started = 1'b0;
+  bit test_finished = 1'b0;
+
   initial begin : main
-    int seed = 1;
+    int seed;
+    bit known = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = random_state ^ (64'(seed) * 64'h1000_0000_01b3);
     for (int step = 0; step < 8; step++) void'(random64());
+    foreach (TESTS[index]) if (TESTS[index] == test_name) known = 1'b1;
+    if (!known) begin
+      fail($sformatf("no test named %s", test_name));
+      finish_run();
+    end
     start_run();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "contention": test_contention();
-      "hotspot": test_hotspot();
-      "random": test_random();
-      "errors": test_errors();
-      "reconfig": test_reconfig();
-      "core_reset": test_core_reset();
-      "csr_reset": test_csr_reset();
-      "gaps": test_gaps();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    test_started = 1'b1;
+    wait (test_finished);
     finish_run();
+  end
+
+  initial begin : run_workload
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_latency
+    wait (test_started);
+    if (test_name == "latency") begin
+      test_latency();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_contention
+    wait (test_started);
+    if (test_name == "contention") begin
+      test_contention();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_hotspot
+    wait (test_started);
+    if (test_name == "hotspot") begin
+      test_hotspot();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_random
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_errors
+    wait (test_started);
+    if (test_name == "errors") begin
+      test_errors();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_reconfig
+    wait (test_started);
+    if (test_name == "reconfig") begin
+      test_reconfig();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_core_reset
+    wait (test_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_csr_reset
+    wait (test_started);
+    if (test_name == "csr_reset") begin
+      test_csr_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_vectors
+    wait (test_started);
+    if (test_name == "vectors") begin
+      test_vectors();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_gaps
+    wait (test_started);
+    if (test_name == "gaps") begin
+      test_gaps();
+      test_finished = 1'b1;
+    end
   end
 
 endmodule

@@ -11,12 +11,12 @@
 
     write_limit(0, 16);
     csr_expect(addr_limit(0), 16, "LIMIT[0]");
-    for (int port = 0; port < PORTS; port++) stream(port, 16'h0001, 1024);
+    for (int port = 0; port < ports; port++) stream(port, 16'h0001, 1024);
     wait_negedges(200);
 
-    for (int port = 0; port < PORTS; port++) first[port] = delivered[port];
+    for (int port = 0; port < ports; port++) first[port] = delivered[port];
     wait_negedges(window);
-    for (int port = 0; port < PORTS; port++) begin
+    for (int port = 0; port < ports; port++) begin
       cells += delivered[port] - first[port];
       if (delivered[port] - first[port] != window)
         fail($sformatf("output %0d sent %0d cells in %0d cycles of full load", port, delivered[port] - first[port], window));
@@ -42,7 +42,7 @@
     clear_statistics();
     for (int group = 0; group < groups; group++) begin
       @(negedge clk_core);
-      for (int port = 0; port < PORTS; port++) send_cell(port, group, cycle + 1 + (port + group) % 3);
+      for (int port = 0; port < ports; port++) send_cell(port, group, cycle + 1 + (port + group) % 3);
       wait_cycles(16);
     end
     $display("FIGURE idle_latency_cycles %0d", latency_max);
@@ -108,7 +108,7 @@
     end
 
     // every input on every group at once
-    for (int port = 0; port < PORTS; port++) stream(port, all_groups(), 1024);
+    for (int port = 0; port < ports; port++) stream(port, all_groups(), 1024);
     wait_cycles(600);
     drain();
   endtask
@@ -120,11 +120,11 @@
     real idle_rate;
     real hot_rate;
 
-    for (int port = 1; port < PORTS; port++) write_route(port, 0, 0);
+    for (int port = 1; port < ports; port++) write_route(port, 0, 0);
     write_limit(0, 16);
     write_limit(1, 16);
     stream(0, 16'h0003, 1024);
-    for (int port = 1; port < PORTS; port++) stream(port, 16'h0001, 1024);
+    for (int port = 1; port < ports; port++) stream(port, 16'h0001, 1024);
     wait_negedges(200);
 
     first[0] = delivered[0];
@@ -146,10 +146,10 @@
 
     for (int entry = 0; entry < 12; entry++) write_route(draw(PORTS), draw(groups), draw(PORTS));
     for (int entry = 0; entry < 3; entry++) write_limit(draw(groups), 2 + draw(15));
-    for (int port = 0; port < PORTS; port++) credit_delay_max[port] = draw(25);
+    for (int port = 0; port < ports; port++) credit_delay_max[port] = draw(25);
 
     for (int epoch = 0; epoch < 10; epoch++) begin
-      for (int port = 0; port < PORTS; port++) begin
+      for (int port = 0; port < ports; port++) begin
         logic [GROUP_CODES-1:0] mask = GROUP_CODES'(random64()) & all_groups();
         if (mask == '0) mask = GROUP_CODES'(1) << draw(groups);
         stream(port, mask, 128 + draw(897));
@@ -180,13 +180,13 @@
     bad_counts = '{6, 7, 8, 9, 300, 1, 2, 3, 4, 5};
 
     // bad-group cells into a burst of dequeues, so that their credits meet dequeue credits
-    for (int port = 0; port < PORTS; port++) hold[port] = 1'b1;
+    for (int port = 0; port < ports; port++) hold[port] = 1'b1;
     for (int port = 0; port < 4; port++)
       for (int group = 0; group < 4; group++)
         for (int count = 0; count < 2 * reset_limit; count++) send_cell(port, group, cycle + 1);
-    for (int port = 5; port < PORTS; port++) stream(port, all_groups(), 600);
+    for (int port = 5; port < ports; port++) stream(port, all_groups(), 600);
     wait_cycles(120);
-    for (int port = 0; port < PORTS; port++) hold[port] = 1'b0;
+    for (int port = 0; port < ports; port++) hold[port] = 1'b0;
     @(negedge clk_core);
     start = cycle;
     for (int port = 0; port < 4; port++)
@@ -194,13 +194,13 @@
         send_cell(port, groups + count % spare_codes, start + 2 + 3 * count + port, SEND_BAD_GROUP);
     for (int count = 0; count < bad_counts[4]; count++)
       send_cell(4, groups + count % spare_codes, start + 1 + count, SEND_BAD_GROUP);
-    for (int port = 5; port < PORTS; port++)
+    for (int port = 5; port < ports; port++)
       for (int count = 0; count < bad_counts[port]; count++)
         send_cell(port, groups + draw(spare_codes), start + 5 + 40 * count + draw(30), SEND_BAD_GROUP);
-    for (int port = 0; port < PORTS; port++) expected_drop_group[port] += bad_counts[port];
+    for (int port = 0; port < ports; port++) expected_drop_group[port] += bad_counts[port];
 
     // bad-group credits in traffic
-    for (int port = 0; port < PORTS; port++) send_credit(port, groups + draw(spare_codes), start + 20 + 17 * port);
+    for (int port = 0; port < ports; port++) send_credit(port, groups + draw(spare_codes), start + 20 + 17 * port);
     wait_cycles(320);
     drain();
 
@@ -209,7 +209,7 @@
     overflow = '{300, 0, 0, 0, 0, 0, 0, 5, 0, 0};
     @(negedge clk_core);
     start = cycle + 1;
-    for (int port = 0; port < PORTS; port++) begin
+    for (int port = 0; port < ports; port++) begin
       if (overflow[port] == 0) continue;
       for (int count = 0; count < BUFFER_ENTRIES; count++) send_cell(port, 0, start + count, SEND_FORCED);
       for (int count = 0; count < overflow[port]; count++) begin
@@ -226,7 +226,7 @@
     // credits for bad groups and for groups with nothing outstanding, at rest
     @(negedge clk_core);
     start = cycle + 1;
-    for (int port = 0; port < PORTS; port++) begin
+    for (int port = 0; port < ports; port++) begin
       credit_counts[port] = port == 3 ? 300 : port + 2;
       for (int count = 0; count < credit_counts[port]; count++)
         send_credit(port, count % 2 == 0 ? groups + count % spare_codes : (port + count) % groups, start + count);
@@ -282,7 +282,7 @@
     check_counters("after clearing");
 
     // traffic goes on
-    for (int port = 0; port < PORTS; port++) stream(port, all_groups(), 700);
+    for (int port = 0; port < ports; port++) stream(port, all_groups(), 700);
     wait_cycles(400);
     drain();
   endtask
@@ -292,7 +292,7 @@
     int raised;
     int waited;
 
-    for (int port = 0; port < PORTS; port++) begin
+    for (int port = 0; port < ports; port++) begin
       stream(port, all_groups(), 720);
       credit_delay_max[port] = draw(9);
     end
@@ -309,7 +309,7 @@
     write_limit(4, reset_limit);
     wait_cycles(100);
     drain();
-    for (int port = 0; port < PORTS; port++) credit_delay_max[port] = 0;
+    for (int port = 0; port < ports; port++) credit_delay_max[port] = 0;
     write_limit(2, reset_limit);
     write_limit(3, reset_limit);
 
@@ -368,7 +368,7 @@
 
     write_route(3, 1, 7);
     write_limit(2, 12);
-    for (int port = 0; port < PORTS; port++) begin
+    for (int port = 0; port < ports; port++) begin
       stream(port, all_groups(), 600);
       credit_delay_max[port] = 4;
     end
@@ -377,19 +377,18 @@
     csr_expect(addr_drop_credit(4), 3, "DROP_CREDIT[4] before the core reset");
 
     // a read in flight meets the reset; cells and a credit at the first accepting edge
-    fork
-      csr_access(1'b0, addr_route(3, 1), '0, data, completed);
-    join_none
+    start_background_access(1'b0, addr_route(3, 1), '0);
     wait_cycles(8);
     assert_core_reset();
     repeat (7) @(posedge clk_csr);
     release_core_reset();
-    for (int port = 0; port < PORTS; port++) send_cell(port, port % groups, accept_edge);
+    for (int port = 0; port < ports; port++) send_cell(port, port % groups, accept_edge);
     send_credit(2, groups + 1, accept_edge);
-    wait fork;
-    if (!completed) fail("read of ROUTE[3][1] across the core reset did not complete");
-    else if (data != 16'd7 && data != 16'(reset_route(3, 1)))
-      fail($sformatf("read of ROUTE[3][1] across the core reset gives %0d, expected 7 or %0d", data, reset_route(3, 1)));
+    wait_background();
+    if (!background_completed) fail("read of ROUTE[3][1] across the core reset did not complete");
+    else if (background_data != 16'd7 && background_data != 16'(reset_route(3, 1)))
+      fail($sformatf("read of ROUTE[3][1] across the core reset gives %0d, expected 7 or %0d",
+                     background_data, reset_route(3, 1)));
     wait_cycles(40);
     csr_expect(addr_limit(2), reset_limit, "LIMIT[2] after the core reset");
     csr_expect(addr_drop_credit(4), 0, "DROP_CREDIT[4] after the core reset");
@@ -405,7 +404,7 @@
     repeat (6) @(posedge clk_csr);
     release_core_reset();
     released = cycle;
-    wait fork;
+    wait (csr_finished == csr_submitted);
     if (csr_ack_edge <= released)
       fail($sformatf("register write acknowledged at edge %0d, before the core reset ended at %0d", csr_ack_edge, released));
     csr_expect(addr_limit(5), 3, "LIMIT[5] written during the core reset");
@@ -421,15 +420,13 @@
     // a write in flight meets the reset
     stream(4, all_groups() & ~GROUP_CODES'(4), 600);
     pause_exact();
-    fork
-      csr_access(1'b1, addr_route(4, 2), 16'd9, data, completed);
-    join_none
+    start_background_access(1'b1, addr_route(4, 2), 16'd9);
     wait_cycles(10);
     assert_core_reset();
     repeat (7) @(posedge clk_csr);
     release_core_reset();
-    wait fork;
-    if (!completed) fail("write of ROUTE[4][2] across the core reset did not complete");
+    wait_background();
+    if (!background_completed) fail("write of ROUTE[4][2] across the core reset did not complete");
     csr_read(addr_route(4, 2), data);
     if (data != 16'd9 && data != 16'(reset_route(4, 2)))
       fail($sformatf("ROUTE[4][2] written across the core reset reads %0d, expected 9 or %0d", data, reset_route(4, 2)));
@@ -451,16 +448,14 @@
     longint delivered_before;
     int raised = reset_limit + 4;
 
-    for (int port = 0; port < PORTS; port++) begin
+    for (int port = 0; port < ports; port++) begin
       stream(port, all_groups(), 700);
       credit_delay_max[port] = 3;
     end
     wait_cycles(150);
 
     // a read in flight, and an access in the first clk_csr cycle after the reset
-    fork
-      csr_access(1'b0, ADDR_INFO, '0, data, completed);
-    join_none
+    start_background_access(1'b0, ADDR_INFO, '0);
     repeat (2) @(posedge clk_csr);
     delivered_before = total_delivered();
     @(negedge clk_csr);
@@ -470,22 +465,20 @@
     @(negedge clk_csr);
     rst_csr_n = 1'b1;
     csr_access(1'b0, addr_limit(0), '0, first_data, first_completed, 1'b1);
-    wait fork;
+    wait_background();
     if (!first_completed) fail("access in the first clk_csr cycle after the reset did not complete");
     else if (first_data != 16'(reset_limit))
       fail($sformatf("LIMIT[0] read right after the clk_csr reset gives %0d, expected %0d", first_data, reset_limit));
     if (total_delivered() <= delivered_before) fail("traffic stopped during the clk_csr reset");
 
     // a write in flight is made or not
-    for (int port = 0; port < PORTS; port++)
+    for (int port = 0; port < ports; port++)
       if (group_bound[port][3] < raised) group_bound[port][3] = raised;
     pause_exact();
-    fork
-      csr_access(1'b1, addr_limit(3), 16'(raised), data, completed);
-    join_none
+    start_background_access(1'b1, addr_limit(3), 16'(raised));
     repeat (2) @(posedge clk_csr);
     pulse_csr_reset(4);
-    wait fork;
+    wait_background();
     csr_read(addr_limit(3), data);
     if (data != 16'(raised) && data != 16'(reset_limit))
       fail($sformatf("LIMIT[3] written across the clk_csr reset reads %0d, expected %0d or %0d", data, raised, reset_limit));
@@ -513,7 +506,7 @@
       for (int phase = 0; phase < 4; phase++) begin
         @(negedge clk_core);
         start = cycle + 1;
-        for (int port = 0; port < PORTS; port++) begin
+        for (int port = 0; port < ports; port++) begin
           int group = (port + gap + phase) % groups;
           longint first = start + (port + phase) % 4;
           send_cell(port, group, first);
@@ -549,7 +542,7 @@
     // queues kept near empty by a limit that matches the arrival rate
     write_limit(1, 5);
     @(negedge clk_core);
-    for (int port = 0; port < PORTS; port++) begin
+    for (int port = 0; port < ports; port++) begin
       start = cycle + 1 + port % 3;
       for (int count = 0; count < 150; count++) begin
         send_cell(port, 1, start);
@@ -559,4 +552,44 @@
     wait_cycles(400);
     drain();
     write_limit(1, reset_limit);
+  endtask
+
+  // the reference model's run, every output compared in every cycle
+  task automatic test_vectors();
+    int vector_groups;
+    for (int line = 0; line < VECTOR_LINES; line++) begin
+      vector_stimulus[line] = '0;
+      vector_expected[line] = '0;
+    end
+    for (int line = 0; line < REGISTER_LINES; line++) begin
+      vector_writes[line] = '0;
+      vector_reads[line] = '0;
+    end
+    $readmemh("tests/cases/vectors_stim.hex", vector_stimulus);
+    $readmemh("tests/cases/vectors_expect.hex", vector_expected);
+    $readmemh("tests/cases/vectors_csr.hex", vector_writes);
+    $readmemh("tests/cases/vectors_final.hex", vector_reads);
+    while (replay_lines < VECTOR_LINES && vector_stimulus[replay_lines][11] && vector_expected[replay_lines][11]) replay_lines++;
+    if (replay_lines == 0 || !vector_reads[0][24]) begin
+      fail("no vectors found in tests/cases");
+      return;
+    end
+    vector_groups = int'(vector_reads[0][3:0]);
+    if (vector_groups != groups) begin
+      fail($sformatf("the vectors are made for %0d groups, the tile has %0d", vector_groups, groups));
+      return;
+    end
+
+    models_on = 1'b0;
+    for (int line = 0; line < REGISTER_LINES && vector_writes[line][24]; line++)
+      csr_write(vector_writes[line][23:16], vector_writes[line][15:0]);
+    @(negedge clk_core);
+    replay_start = cycle + 2;
+    replay_on = 1'b1;
+    while (cycle < replay_start + replay_lines + 20) @(posedge clk_core);
+    replay_on = 1'b0;
+    $display("replayed %0d vector lines from edge %0d", replay_lines, replay_start);
+
+    for (int line = 0; line < REGISTER_LINES && vector_reads[line][24]; line++)
+      csr_expect(vector_reads[line][23:16], int'(vector_reads[line][15:0]), $sformatf("register 0x%02h after the vectors", vector_reads[line][23:16]));
   endtask
