@@ -306,8 +306,9 @@ edge 6 (its own edge 0) and registers the credit on its ``credit_out`` at its
 edge 3, our edge 9. Our ``credit_in`` samples it at edge 10, the count falls at
 edge 11, and the next grant on that credit is registered at edge 12. One group
 alone on an output therefore sends ``min(LIMIT[g], 10)`` cells every 10 cycles.
-At 8 groups the reset limit of 8 gives 8/10 of the link, and a limit of 10 or
-more is needed for full rate.
+At the chosen 6 groups the reset limit is 10, so one group alone runs at the
+full link rate. At 8 groups the reset limit of 8 would give 8/10 of the link,
+and at 12 groups the limit of 5 gives 5/10.
 
 **Hotspot.** Inputs 1 to 9 send only to output 0, input 0 holds cells for
 outputs 0 and 1, and the limits of those groups are raised to 16, so that no
@@ -496,7 +497,7 @@ ignored. The tables, limits and counters belong to the core and are reset by
      - ``INFO``
      - RO
      - constant
-     - ``[15:8]`` 0xA0, ``[7:4]`` 0, ``[3:0]`` ``G`` (``0xA008`` at 8 groups)
+     - ``[15:8]`` 0xA0, ``[7:4]`` 0, ``[3:0]`` ``G`` (``0xA006`` at the chosen 6 groups)
    * - ``0x10 + g``, ``g < G``
      - ``LIMIT[g]``
      - RW

@@ -31,8 +31,36 @@ input, moves the size most, since one group adds about 1,400 cells across the
 tile.
 It may lie between 6 and 12. Synthesis of the whole RTL at 8 groups gives the
 first cell count, and ``NUM_GROUPS`` is then set to the value in that range
-whose count comes nearest 50,000. ``NUM_GROUPS`` is 8 pending the first
-synthesis count. ``NUM_PORTS`` is fixed at 10.
+whose count comes nearest 50,000. ``NUM_PORTS`` is fixed at 10.
+
+The first synthesis at the slow corner gave these counts, SRAMs included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_GROUPS``
+     - cells
+     - registers
+   * - 6
+     - 63,231
+     - 13,977
+   * - 8
+     - 70,497
+     - 14,971
+   * - 10
+     - 77,280
+     - 16,015
+   * - 12
+     - 83,923
+     - 16,999
+
+One group adds about 3,600 cells, more than twice the estimate above, mostly
+in the allocator's counters and the register port's decoded tables. About a
+quarter of every count is inverters, because the kit's flip-flops and scan
+flip-flops have only an inverted output and synthesis keeps each register's
+polarity. ``NUM_GROUPS`` is therefore 6, the allowed value nearest 50,000 cells.
+The reset credit limit is then floor(64 / 6) = 10, which covers the credit
+round trip of 10 cycles.
 
 
 Units
