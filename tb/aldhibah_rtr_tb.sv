@@ -87,24 +87,28 @@ module aldhibah_rtr_tb;
       $finish;
     end
 
-  function automatic void note(string text);
-    $display("note: %s", text);
+  // Random numbers are the bench's own, one stream for each process that draws them, so that a
+  // seed gives the same traffic whatever order the simulator runs the processes in.
+  localparam int STREAM_TEST = 0;
+  localparam int STREAM_SENDERS = 1;
+  localparam int STREAM_RECEIVERS = 2;
+  localparam int STREAM_PORT = 3;
+  logic [63:0] random_state [4] = '{64'h9e37_79b9_7f4a_7c15, 64'hbf58_476d_1ce4_e5b9, 64'h94d0_49bb_1331_11eb,
+                                    64'h2545_f491_4f6c_dd1d};
+
+  function automatic logic [63:0] random64(int stream = STREAM_TEST);
+    logic [63:0] state = random_state[stream];
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    random_state[stream] = state;
+    return state * 64'h2545_f491_4f6c_dd1d;
   endfunction
 
-  // random numbers of the bench's own, so that a seed gives the same traffic everywhere
-  logic [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
-
-  function automatic logic [63:0] random64();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 7);
-    random_state = random_state ^ (random_state << 17);
-    return random_state * 64'h2545_f491_4f6c_dd1d;
-  endfunction
-
-  function automatic int draw(int range);
+  function automatic int draw(int range, int stream = STREAM_TEST);
     logic [63:0] value;
     if (range <= 1) return 0;
-    value = random64();
+    value = random64(stream);
     return int'(value[62:31] % 32'(range));
   endfunction
 
@@ -163,6 +167,9 @@ module aldhibah_rtr_tb;
     if (output_port == route_old[port][group] && allocated <= route_until[port][group] + 1) return 1'b1;
     return 1'b0;
   endfunction
+
+  // Arrays of queues have 16 slots and are indexed through 4-bit casts, because the simulator
+  // drops queue writes made through an index that it cannot prove in range.
 
   // scoreboard
   queued_cell_t expected [GROUP_CODES][GROUP_CODES][$];
@@ -390,14 +397,14 @@ module aldhibah_rtr_tb;
             continue;
           end
         end
-        if (!sent && stream_rate[port] > 0 && draw(1024) < stream_rate[port]) begin
-          start = draw(groups);
+        if (!sent && stream_rate[port] > 0 && draw(1024, STREAM_SENDERS) < stream_rate[port]) begin
+          start = draw(groups, STREAM_SENDERS);
           for (int step = 0; step < groups; step++) begin
             group = (start + step) % groups;
             if (stream_groups[port][group] && credits[port][group] > 0) begin
               valid_next[port] = 1'b1;
               group_next[4*port +: 4] = 4'(group);
-              data_next[64*port +: 64] = random64();
+              data_next[64*port +: 64] = random64(STREAM_SENDERS);
               accept_cell(port, group, data_next[64*port +: 64], 1'b1);
               break;
             end
@@ -604,7 +611,7 @@ module aldhibah_rtr_tb;
     last_arrival[output_port] = cycle;
 
     credit.group = group;
-    credit.due = cycle + LINK_DELAY + draw(credit_delay_max[output_port] + 1);
+    credit.due = cycle + LINK_DELAY + draw(credit_delay_max[output_port] + 1, STREAM_RECEIVERS);
     if (credit.due < last_due[output_port]) credit.due = last_due[output_port];
     last_due[output_port] = credit.due;
     pending_credits[4'(output_port)].push_back(credit);
@@ -684,12 +691,14 @@ module aldhibah_rtr_tb;
     end
   end
 
-  // register port protocol
+  // The register port is driven and sampled at the falling edge of clk_csr. The values seen
+  // there are the ones that the tile samples at the next rising edge and registered at the last
+  // one, so no ordering between the bench's processes and the tile's can change them.
   logic csr_ack_before = 1'b0;
   logic csr_req_before = 1'b0;
   logic [15:0] csr_rdata_before = '0;
 
-  always @(posedge clk_csr) begin
+  always @(negedge clk_csr) begin
     if (!rst_csr_n) begin
       if (csr_reset_age >= 1 && csr_ack) fail("csr_ack high during clk_csr reset");
     end else if (models_on) begin
@@ -698,26 +707,26 @@ module aldhibah_rtr_tb;
       if (csr_ack && csr_ack_before && !csr_req_before) fail("csr_ack stayed high after an edge that sampled csr_req low");
       if (csr_ack && csr_ack_before && csr_rdata != csr_rdata_before) fail("csr_rdata changed while csr_ack was high");
     end
-    csr_ack_before <= csr_ack;
-    csr_req_before <= csr_req;
-    csr_rdata_before <= csr_rdata;
+    csr_ack_before = csr_ack;
+    csr_req_before = csr_req;
+    csr_rdata_before = csr_rdata;
   end
 
   // register port driver
   localparam int CSR_TIMEOUT = 400;
-  localparam int CSR_ACK_EDGES = 6;
+  localparam int CSR_ACK_EDGES = 5;
   longint csr_request_edge = 0;
   longint csr_ack_edge = 0;
-  realtime csr_done_time = -1.0;
   realtime core_release_time = -1000.0;
   int core_resets = 0;
   int csr_resets = 0;
   int resets_seen_by_port = 0;
 
-  // A request raised at an edge is taken at the next one (C0) and csr_ack is seen high five
-  // edges after that (C4 registered, sampled at C5). The first access after any reset may wait
+  // A request raised after a falling edge is taken at the next rising edge (C0), and csr_ack is
+  // seen at the fifth falling edge after that (C4). The next request is raised one falling edge
+  // after csr_ack is seen low, so that it meets C7. The first access after any reset may wait
   // for the previous acknowledge to fall inside the port, so it is not timed. at_once raises the
-  // request between edges, so that a reset release can be followed by an access in the very next
+  // request at once, so that a reset release can be followed by an access in the very next
   // clk_csr cycle.
   task automatic csr_handshake(input bit write, input logic [7:0] address, input logic [15:0] value,
                                output logic [15:0] data, output bit completed, input bit at_once);
@@ -727,42 +736,45 @@ module aldhibah_rtr_tb;
     bit timed;
     completed = 1'b0;
     data = '0;
-    if (!at_once && $realtime != csr_done_time) begin
-      @(posedge clk_csr);
-      while (csr_ack || !rst_csr_n) @(posedge clk_csr);
+    if (!at_once) begin
+      @(negedge clk_csr);
+      while (csr_ack || !rst_csr_n) @(negedge clk_csr);
     end
     timed = !at_once && rst_core_n && $realtime - core_release_time > 4.0 * CSR_PERIOD_NS
             && resets_seen_by_port == core_resets + csr_resets;
     resets_core = core_resets;
     resets_csr = csr_resets;
-    csr_req <= 1'b1;
-    csr_we <= write;
-    csr_addr <= address;
-    csr_wdata <= value;
+    csr_req = 1'b1;
+    csr_we = write;
+    csr_addr = address;
+    csr_wdata = value;
     csr_request_edge = cycle;
     waited = 0;
     do begin
-      @(posedge clk_csr);
+      @(negedge clk_csr);
       waited++;
       if (!rst_csr_n) begin
-        csr_req <= 1'b0;
+        csr_req = 1'b0;
         return;
       end
       if (waited > CSR_TIMEOUT) begin
         fail($sformatf("register port: no csr_ack for %s of 0x%02h", write ? "write" : "read", address));
-        csr_req <= 1'b0;
+        csr_req = 1'b0;
         return;
       end
     end while (!csr_ack);
     data = csr_rdata;
     csr_ack_edge = cycle;
     if (timed && resets_core == core_resets && resets_csr == csr_resets && waited != CSR_ACK_EDGES)
-      fail($sformatf("register port: csr_ack for 0x%02h seen %0d clk_csr edges after the request, expected %0d",
+      fail($sformatf("register port: csr_ack for 0x%02h seen %0d clk_csr cycles after the request, expected %0d",
                      address, waited, CSR_ACK_EDGES));
-    csr_req <= 1'b0;
+    csr_req = 1'b0;
+    csr_we = 1'(random64(STREAM_PORT));
+    csr_addr = 8'(random64(STREAM_PORT));
+    csr_wdata = 16'(random64(STREAM_PORT));
     waited = 0;
     do begin
-      @(posedge clk_csr);
+      @(negedge clk_csr);
       waited++;
       if (!rst_csr_n) return;
       if (waited > CSR_TIMEOUT) begin
@@ -770,7 +782,6 @@ module aldhibah_rtr_tb;
         return;
       end
     end while (csr_ack);
-    csr_done_time = $realtime;
     if (resets_core == core_resets && resets_csr == csr_resets) resets_seen_by_port = core_resets + csr_resets;
     completed = 1'b1;
   endtask
@@ -1090,8 +1101,10 @@ module aldhibah_rtr_tb;
     bit known = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    random_state = random_state ^ (64'(seed) * 64'h1000_0000_01b3);
-    for (int step = 0; step < 8; step++) void'(random64());
+    for (int stream = 0; stream < 4; stream++) begin
+      random_state[stream] = random_state[stream] ^ (64'(seed) * 64'h1000_0000_01b3);
+      for (int step = 0; step < 8; step++) void'(random64(stream));
+    end
     foreach (TESTS[index]) if (TESTS[index] == test_name) known = 1'b1;
     if (!known) begin
       fail($sformatf("no test named %s", test_name));

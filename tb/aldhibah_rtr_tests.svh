@@ -278,6 +278,14 @@
     end
 
     check_counters("after error injection");
+
+    // BAD_WRITE stops at 255
+    for (int count = 0; count < 260; count++) begin
+      if (count % 2 == 0) write_limit(count % groups, 65 + count % 63);
+      else write_route(count % PORTS, count % groups, 10 + count % 6);
+    end
+    csr_expect(ADDR_BAD_WRITE, COUNTER_MAX, "BAD_WRITE after 265 ignored writes");
+
     clear_counters();
     check_counters("after clearing");
 
@@ -373,8 +381,20 @@
       credit_delay_max[port] = 4;
     end
     for (int count = 0; count < 3; count++) send_credit(4, groups, cycle + 20 + count);
-    wait_cycles(200);
-    csr_expect(addr_drop_credit(4), 3, "DROP_CREDIT[4] before the core reset");
+    send_cell(6, groups, cycle + 30, SEND_BAD_GROUP);
+    expected_drop_group[6]++;
+    write_route(1, 1, 12);
+
+    // input 8 fills its buffer behind a limit of 0 and drops one cell
+    stream(8, '0, 0);
+    wait_cycles(40);
+    write_limit(1, 0);
+    @(negedge clk_core);
+    for (int count = 0; count < BUFFER_ENTRIES; count++) send_cell(8, 1, cycle + 1 + count, SEND_FORCED);
+    send_cell(8, 1, cycle + 1 + BUFFER_ENTRIES, SEND_OVERFLOW);
+    expected_drop_full[8]++;
+    wait_cycles(BUFFER_ENTRIES + 20);
+    check_counters("before the core reset");
 
     // a read in flight meets the reset; cells and a credit at the first accepting edge
     start_background_access(1'b0, addr_route(3, 1), '0);
@@ -391,8 +411,9 @@
                      background_data, reset_route(3, 1)));
     wait_cycles(40);
     csr_expect(addr_limit(2), reset_limit, "LIMIT[2] after the core reset");
-    csr_expect(addr_drop_credit(4), 0, "DROP_CREDIT[4] after the core reset");
-    csr_expect(addr_drop_credit(2), 1, "DROP_CREDIT[2] after a bad credit at the first accepting edge");
+    csr_expect(addr_limit(1), reset_limit, "LIMIT[1] after the core reset");
+    check_counters("after the core reset, with a bad credit at the first accepting edge");
+    stream(8, all_groups(), 600);
     wait_cycles(200);
 
     // an access made during the reset waits for its end
