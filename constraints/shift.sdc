@@ -48,15 +48,15 @@ set_input_delay {*}$csr_clock -min 0 [get_ports {csr_req csr_we csr_addr csr_wda
 set_output_delay {*}$csr_clock -max 3000 [get_ports {csr_rdata csr_ack}]
 set_output_delay {*}$csr_clock -min 0 [get_ports {csr_rdata csr_ack}]
 
-# scan ports against both clocks, since one chain runs on clk_csr
-set_input_delay {*}$core_clock -max 3000 [get_ports {scan_en scan_in}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in}]
-set_input_delay {*}$csr_clock -max 3000 -add_delay [get_ports {scan_en scan_in}]
-set_input_delay {*}$csr_clock -min 0 -add_delay [get_ports {scan_en scan_in}]
-set_output_delay {*}$core_clock -max 3000 [get_ports scan_out]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out]
-set_output_delay {*}$csr_clock -max 3000 -add_delay [get_ports scan_out]
-set_output_delay {*}$csr_clock -min 0 -add_delay [get_ports scan_out]
+# scan ports; chains 0 to 6 run on clk_core and chain 7 on clk_csr
+set_input_delay {*}$core_clock -max 3000 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$csr_clock -max 3000 [get_ports {scan_in[7]}]
+set_input_delay {*}$csr_clock -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$core_clock -max 3000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$csr_clock -max 3000 [get_ports {scan_out[7]}]
+set_output_delay {*}$csr_clock -min 0 [get_ports {scan_out[7]}]
 
 # raw resets
 # rst_core_n and rst_csr_n are asynchronous and reach only the reset synchronizers, so they are bounded to one core period
