@@ -31,6 +31,9 @@ foreach parameter [dict get $options parameters] {
 read_rtl -top [dict get $options top] {*}$parameters {*}[dict get $options files]
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
+# paths between registers get 5% more than the constraints' derate, as room for the wires of placement
+set_layout_estimate -figures {derate 0.05}
+
 synthesize -stages $out/stages
 
 # results
