@@ -31,12 +31,11 @@
 
   task automatic test_latency();
     int window = 400;
-    int alone_input [2];
-    int alone_group [2];
-    int alone_output [2];
-    longint first [2];
+    int alone_input [3];
+    int alone_group [3];
+    int alone_output [3];
+    longint first [3];
     int expected_cells;
-    int spread;
 
     // one cell per input, outputs distinct within a round
     clear_statistics();
@@ -51,27 +50,29 @@
     if (latency_min != IDLE_LATENCY || latency_max != IDLE_LATENCY)
       fail($sformatf("idle latency runs from %0d to %0d cycles, specified %0d", latency_min, latency_max, IDLE_LATENCY));
 
-    // one group alone is paced by the credit round trip at the reset limit
-    alone_input = '{0, 9};
-    alone_group = '{0, groups - 1};
-    for (int index = 0; index < 2; index++) begin
+    // one group alone is paced by the credit round trip, at the reset limit and at a limit of 7
+    write_limit(1, 7);
+    alone_input = '{0, 9, 2};
+    alone_group = '{0, groups - 1, 1};
+    for (int index = 0; index < 3; index++) begin
       alone_output[index] = reset_route(alone_input[index], alone_group[index]);
       stream(alone_input[index], GROUP_CODES'(1) << alone_group[index], 1024);
     end
     wait_negedges(100);
-    for (int index = 0; index < 2; index++) first[index] = delivered[alone_output[index]];
+    for (int index = 0; index < 3; index++) first[index] = delivered[alone_output[index]];
     wait_negedges(window);
-    spread = reset_limit < CREDIT_ROUND_TRIP ? reset_limit : CREDIT_ROUND_TRIP;
-    expected_cells = spread * window / CREDIT_ROUND_TRIP;
-    for (int index = 0; index < 2; index++) begin
+    for (int index = 0; index < 3; index++) begin
+      int limit = limit_value[alone_group[index]];
       longint cells = delivered[alone_output[index]] - first[index];
-      $display("one group alone: input %0d group %0d sent %0d cells in %0d cycles on output %0d (expected %0d)",
-               alone_input[index], alone_group[index], cells, window, alone_output[index], expected_cells);
+      expected_cells = (limit < CREDIT_ROUND_TRIP ? limit : CREDIT_ROUND_TRIP) * window / CREDIT_ROUND_TRIP;
+      $display("one group alone: input %0d group %0d at limit %0d sent %0d cells in %0d cycles (expected %0d)",
+               alone_input[index], alone_group[index], limit, cells, window, expected_cells);
       if (cells < expected_cells - 2 || cells > expected_cells + 2)
         fail($sformatf("input %0d group %0d alone at limit %0d: %0d cells in %0d cycles, expected %0d",
-                       alone_input[index], alone_group[index], reset_limit, cells, window, expected_cells));
+                       alone_input[index], alone_group[index], limit, cells, window, expected_cells));
     end
     drain();
+    write_limit(1, reset_limit);
   endtask
 
   // inputs share an output whose grant must move every cycle
@@ -111,6 +112,18 @@
     for (int port = 0; port < ports; port++) stream(port, all_groups(), 1024);
     wait_cycles(600);
     drain();
+
+    // the groups of one input share an output, for every input and output in turn
+    for (int shift = 0; shift < PORTS; shift++) begin
+      for (int port = 0; port < ports; port++)
+        for (int group = 0; group < groups; group++) write_route(port, group, (port + shift) % PORTS);
+      for (int port = 0; port < ports; port++) begin
+        logic [GROUP_CODES-1:0] mask = GROUP_CODES'(random64()) & all_groups();
+        stream(port, shift % 3 == 0 || mask == '0 ? all_groups() : mask, 512 + draw(513));
+      end
+      wait_cycles(150);
+      drain();
+    end
   endtask
 
   // nine inputs flood output 0 while input 0 also feeds output 1
@@ -206,11 +219,10 @@
 
     // cells that find no free entry while group 0 cannot leave, and bad-group cells among them
     write_limit(0, 0);
-    overflow = '{300, 0, 0, 0, 0, 0, 0, 5, 0, 0};
+    overflow = '{300, 1, 2, 3, 4, 5, 6, 7, 8, 9};
     @(negedge clk_core);
     start = cycle + 1;
     for (int port = 0; port < ports; port++) begin
-      if (overflow[port] == 0) continue;
       for (int count = 0; count < BUFFER_ENTRIES; count++) send_cell(port, 0, start + count, SEND_FORCED);
       for (int count = 0; count < overflow[port]; count++) begin
         send_cell(port, 0, start + BUFFER_ENTRIES + 2 * count, SEND_OVERFLOW);
