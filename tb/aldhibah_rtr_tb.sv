@@ -840,9 +840,10 @@ module aldhibah_rtr_tb;
       fail($sformatf("write of %s (0x%02h) returned %0d, expected its old contents %0d", what, address, data, old));
   endtask
 
+  // a read carries random write data, which the tile must not take
   task automatic csr_read(input logic [7:0] address, output logic [15:0] data);
     bit completed;
-    csr_access(1'b0, address, '0, data, completed);
+    csr_access(1'b0, address, 16'(random64()), data, completed);
     if (!completed) fail($sformatf("register read of 0x%02h did not complete", address));
   endtask
 

@@ -290,16 +290,32 @@
     end
 
     check_counters("after error injection");
+    clear_counters();
+    check_counters("after clearing");
 
-    // BAD_WRITE stops at 255
-    for (int count = 0; count < 260; count++) begin
+    // every counter stops at 255
+    write_limit(0, 0);
+    @(negedge clk_core);
+    start = cycle + 1;
+    for (int port = 0; port < ports; port++) begin
+      for (int count = 0; count < BUFFER_ENTRIES; count++) send_cell(port, 0, start + count, SEND_FORCED);
+      for (int count = 0; count < COUNTER_MAX + 5; count++) begin
+        send_cell(port, 0, start + BUFFER_ENTRIES + 2 * count, SEND_OVERFLOW);
+        send_cell(port, groups + count % spare_codes, start + BUFFER_ENTRIES + 2 * count + 1, SEND_BAD_GROUP);
+        send_credit(port, groups + count % spare_codes, start + count);
+      end
+      expected_drop_full[port] += COUNTER_MAX + 5;
+      expected_drop_group[port] += COUNTER_MAX + 5;
+    end
+    wait_cycles(BUFFER_ENTRIES + 2 * COUNTER_MAX + 20);
+    write_limit(0, reset_limit);
+    drain();
+    for (int count = 0; count < COUNTER_MAX + 5; count++) begin
       if (count % 2 == 0) write_limit(count % groups, 65 + count % 63);
       else write_route(count % PORTS, count % groups, 10 + count % 6);
     end
-    csr_expect(ADDR_BAD_WRITE, COUNTER_MAX, "BAD_WRITE after 265 ignored writes");
-
+    check_counters("after saturation");
     clear_counters();
-    check_counters("after clearing");
 
     // traffic goes on
     for (int port = 0; port < ports; port++) stream(port, all_groups(), 700);
@@ -359,20 +375,22 @@
     write_limit(0, reset_limit);
     write_limit(1, reset_limit);
 
-    // one group may take the whole downstream buffer
-    clear_statistics();
-    write_limit(2, DOWNSTREAM_ENTRIES);
-    hold[3] = 1'b1;
-    stream(1, 16'h0004, 1024);
-    waited = 0;
-    while (held_total[3] < DOWNSTREAM_ENTRIES && waited < 400) begin
-      wait_cycles(1);
-      waited++;
+    // a limit of 40, then one group may take the whole downstream buffer
+    for (int limit = 40; limit <= DOWNSTREAM_ENTRIES; limit += DOWNSTREAM_ENTRIES - 40) begin
+      clear_statistics();
+      write_limit(2, limit);
+      hold[3] = 1'b1;
+      stream(1, 16'h0004, 1024);
+      waited = 0;
+      while (held_total[3] < limit && waited < 400) begin
+        wait_cycles(1);
+        waited++;
+      end
+      wait_cycles(20);
+      if (held_peak[3][2] != limit)
+        fail($sformatf("group 2 at limit %0d reached %0d cells on output 3", limit, held_peak[3][2]));
+      drain();
     end
-    wait_cycles(20);
-    if (held_peak[3][2] != DOWNSTREAM_ENTRIES)
-      fail($sformatf("group 2 at limit 64 reached %0d cells on output 3", held_peak[3][2]));
-    drain();
     write_limit(2, reset_limit);
 
     for (int group = 0; group < 6; group++) csr_expect(addr_limit(group), limit_value[group], $sformatf("LIMIT[%0d]", group));
