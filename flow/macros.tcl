@@ -36,6 +36,19 @@ set outer_offset 16.2
 set column_gap 16.2
 set pin_keepout 10.0
 
+# M4 track grid and the SRAM pins' offset from it
+lassign [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridPatternY 0] m4_origin - m4_step
+set m4_origin [expr {double($m4_origin) / $dbu}]
+set m4_step [expr {double($m4_step) / $dbu}]
+foreach mterm [[[lindex [dict values $srams] 0] getMaster] getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_box [$mterm getBBox]
+    break
+  }
+}
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set pin_grid [expr {fmod($m4_origin - $pin_offset, $m4_step)}]
+
 # pins face the middle of the core: MY on the west, R0 on the east
 dict for {port inst} $srams {
   set master [$inst getMaster]
@@ -51,14 +64,16 @@ dict for {port inst} $srams {
     set orientation R0
   }
 
-  # as near the middle of its band as the core allows
+  # as near the middle of its band as the core allows, with the pins on M4 tracks
+  # the router reaches the M4 pins only along tracks, so y is snapped to the M4 grid; an SRAM at
+  # the north or south end then stands up to one M4 pitch inside the core edge
   set centre [expr {$die_y1 - (($port % 5) + 0.5) * $band}]
-  set y [expr {$core_y0 + round(($centre - $height / 2.0 - $core_y0) / $row_height) * $row_height}]
+  set y [expr {$pin_grid + round(($centre - $height / 2.0 - $pin_grid) / $m4_step) * $m4_step}]
   if {$y + $height > $core_y1} {
-    set y [expr {$core_y1 - $height}]
+    set y [expr {$pin_grid + floor(($core_y1 - $height - $pin_grid) / $m4_step) * $m4_step}]
   }
   if {$y < $core_y0} {
-    set y $core_y0
+    set y [expr {$pin_grid + ceil(($core_y0 - $pin_grid) / $m4_step) * $m4_step}]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   puts [format "macros: port %d %s at (%.3f, %.3f) %s" $port [$inst getName] $x $y $orientation]

@@ -22,9 +22,9 @@ proc port_net {name} {
   return $net
 }
 
-proc new_buffer {name location input_net} {
+proc new_buffer {name location input_net {master BUFx4_ASAP7_75t_L}} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   lassign $location x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -131,7 +131,8 @@ close $chain_file
 
 # scan enable tree
 # the SE pins are cut by place into groups of at most 24, each behind a buffer at its centre,
-# and the buffers again, until 24 or fewer pins are left on the port's net
+# and the buffers again, until 24 or fewer are left for a root buffer at the port; the levels
+# above the leaves drive long wires, so they take BUFx12f
 proc split_by_place {sinks limit} {
   if {[llength $sinks] <= $limit} {
     return [list $sinks]
@@ -163,7 +164,7 @@ while {[llength $sinks] > $fanout} {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
     set name "scan_en_buffer_${level}_$index"
-    set net [new_buffer $name [list $x $y] $scan_enable]
+    set net [new_buffer $name [list $x $y] $scan_enable [expr {$level == 0 ? "BUFx4_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]]
     foreach sink $group {
       [lindex $sink 2] connect $net
     }
@@ -175,10 +176,24 @@ while {[llength $sinks] > $fanout} {
   set sinks $next
   incr level
 }
+set root [new_buffer scan_en_buffer_root [location [$block findBTerm scan_en]] $scan_enable BUFx12f_ASAP7_75t_L]
 foreach sink $sinks {
-  [lindex $sink 2] connect $scan_enable
+  [lindex $sink 2] connect $root
 }
 global_connect
+
+# scan buffers kept
+# scan_en is constant in the functional constraints, so the repairs would strip or chain its
+# buffers at will; its tree is kept as built, and so are the buffers at the scan ports
+$scan_enable setDoNotTouch 1
+foreach inst [$block getInsts] {
+  if {[string match scan_en_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  } elseif {[regexp {^scan_(in|out)_buffer_} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 dict for {chain entry} $chains {
   puts "scan stitch: chain $chain on [lindex $entry 0], [llength [lindex $entry 1]] registers"

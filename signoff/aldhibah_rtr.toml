@@ -1,10 +1,14 @@
 include = "signoff/aldhibah_rtr.limits.toml"
 design = "design.json"
+patience = 2
+
+[vars]
+flow = "build/flow/results/asap7/aldhibah_rtr/base"
 
 [files]
-synth = "build/flow/results/asap7/aldhibah_rtr/base/1_2_yosys.v"
-def = "build/flow/results/asap7/aldhibah_rtr/base/6_final.def"
-gds = "build/flow/results/asap7/aldhibah_rtr/base/6_final.gds"
+synth = "$flow/1_2_yosys.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -23,3 +27,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# supply at the bumps of the level above: the M9 straps under each 16 um pad (make power-sources)
+[power]
+sources.VDD = [
+    ["M9", 32.05, 26.35], ["M9", 26.65, 26.35], ["M9", 21.25, 26.35],
+    ["M9", 32.05, 76.35], ["M9", 26.65, 76.35], ["M9", 21.25, 76.35],
+    ["M9", 32.05, 126.35], ["M9", 26.65, 126.35], ["M9", 21.25, 126.35],
+    ["M9", 80.65, 26.35], ["M9", 75.25, 26.35], ["M9", 69.85, 26.35],
+    ["M9", 80.65, 76.35], ["M9", 75.25, 76.35], ["M9", 69.85, 76.35],
+    ["M9", 80.65, 126.35], ["M9", 75.25, 126.35], ["M9", 69.85, 126.35],
+    ["M9", 129.25, 26.35], ["M9", 123.85, 26.35], ["M9", 118.45, 26.35],
+    ["M9", 129.25, 76.35], ["M9", 123.85, 76.35], ["M9", 118.45, 76.35],
+    ["M9", 129.25, 126.35], ["M9", 123.85, 126.35], ["M9", 118.45, 126.35],
+    ["M9", 183.25, 26.35], ["M9", 177.85, 26.35], ["M9", 172.45, 26.35],
+    ["M9", 183.25, 76.35], ["M9", 177.85, 76.35], ["M9", 172.45, 76.35],
+    ["M9", 183.25, 126.35], ["M9", 177.85, 126.35], ["M9", 172.45, 126.35],
+]
+sources.VSS = [
+    ["M9", 7.75, 1.35], ["M9", 2.35, 1.35], ["M9", 7.75, 51.35],
+    ["M9", 2.35, 51.35], ["M9", 7.75, 101.35], ["M9", 2.35, 101.35],
+    ["M9", 56.35, 1.35], ["M9", 50.95, 1.35], ["M9", 45.55, 1.35],
+    ["M9", 56.35, 51.35], ["M9", 50.95, 51.35], ["M9", 45.55, 51.35],
+    ["M9", 56.35, 101.35], ["M9", 50.95, 101.35], ["M9", 45.55, 101.35],
+    ["M9", 104.95, 1.35], ["M9", 99.55, 1.35], ["M9", 94.15, 1.35],
+    ["M9", 104.95, 51.35], ["M9", 99.55, 51.35], ["M9", 94.15, 51.35],
+    ["M9", 104.95, 101.35], ["M9", 99.55, 101.35], ["M9", 94.15, 101.35],
+    ["M9", 158.95, 1.35], ["M9", 153.55, 1.35], ["M9", 148.15, 1.35],
+    ["M9", 158.95, 51.35], ["M9", 153.55, 51.35], ["M9", 148.15, 51.35],
+    ["M9", 158.95, 101.35], ["M9", 153.55, 101.35], ["M9", 148.15, 101.35],
+]

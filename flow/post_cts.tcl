@@ -1,0 +1,89 @@
+source [file join [file dirname [info script]] clock_domains.tcl]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins on the register tree
+# each pin is joined to its clock gate again through a leaf buffer placed beside it, just outside the
+# 1.5 um halo; the gate is sized up and takes its clock one level up the register tree, so that gate
+# and leaf buffer stand in for the leaf level (hung where the tree builder left it, the SRAM clock
+# came 145 ps after the registers at SS)
+set leaf_cell BUFx12f_ASAP7_75t_L
+set gate_cell ICGx3_ASAP7_75t_L
+set leaf_offset 2.0
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set gated_net [$block findNet $net_name]
+  $gated_net setSigType CLOCK
+
+  set macro_box [$inst getBBox]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2.0 / $dbu} {
+    set x [expr {double([$macro_box xMax]) / $dbu + $leaf_offset}]
+  } else {
+    set x [expr {double([$macro_box xMin]) / $dbu - $leaf_offset}]
+  }
+  set leaf [odb::dbInst_create $block [$db findMaster $leaf_cell] "sram_clock_leaf_$index"]
+  set leaf_net [odb::dbNet_create $block "sram_clock_$index"]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $gated_net
+  [$leaf findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  $leaf setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $leaf setPlacementStatus PLACED
+
+  set gate [[net_driver $gated_net] getInst]
+  $gate swapMaster [$db findMaster $gate_cell]
+  set gate_clock [$gate findITerm CLK]
+  set tree_leaf [[net_driver [$gate_clock getNet]] getInst]
+  if {[string match BUF* [[$tree_leaf getMaster] getName]]} {
+    set trunk [[$tree_leaf findITerm A] getNet]
+    $gate_clock disconnect
+    $gate_clock connect $trunk
+  }
+  incr index
+}
+global_connect
+puts "post cts: $index SRAM clock pins behind $gate_cell gates and $leaf_cell leaf buffers"
+
+# timing with the tree
+# the constraints are read again, so that the port budgets count from the mean arrival of the tree
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# trunk rule
+# nets of the tree that drive further tree buffers are routed at double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver != "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr trunks
+      break
+    }
+  }
+}
+puts "post cts: $trunks clock trunks on the double rule"
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
