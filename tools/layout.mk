@@ -1,4 +1,4 @@
-# layout with laypnr under OpenROAD-flow-scripts, from the gatesyn netlist, through global placement
+# layout with laypnr under OpenROAD-flow-scripts, from the gatesyn netlist to the routed DEF and GDS
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= /usr/local/bin/laypnr
 LAYOUT_NETLIST ?= $(BUILD)/synth/$(TOP).v
@@ -11,6 +11,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 FLOORPLAN_DEF_OUT := $(FLOW_RESULTS)/2_floorplan.def
 PLACED_PICTURE ?= $(BUILD)/$(TOP)_placed.png
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+FINAL_PICTURE ?= $(BUILD)/$(TOP)_final.png
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
 # -o keeps the flow from synthesizing again: it takes the copied netlist as it stands
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -18,9 +22,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-LAYOUT_SCRIPTS := flow/config.mk $(wildcard flow/*.tcl)
-
-.PHONY: floorplan place layout-picture layout-report early layout-check layout-check-cases
+.PHONY: floorplan place cts grt route final layout-picture layout-report layout-stage-report power-sources early \
+    layout-check layout-check-cases
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
 	mkdir -p $(FLOW_RESULTS)
@@ -32,13 +35,42 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
-# the flow does not follow its hooks, so a changed script starts the layout again at the floorplan
-$(FLOW_RESULTS)/layout_scripts.stamp: $(LAYOUT_SCRIPTS)
+# the flow does not follow its hooks, so a changed script starts the layout again at its own stage
+FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/m7_reserve.tcl
+PLACE_SCRIPTS := flow/clock_domains.tcl flow/scan_swap.tcl flow/placement.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/post_cts.tcl
+ROUTE_SCRIPTS := $(wildcard flow/route*.tcl)
+FINAL_SCRIPTS := flow/layer_rc.tcl
+
+$(FLOW_RESULTS)/floorplan_scripts.stamp: $(FLOORPLAN_SCRIPTS)
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
 	touch $@
 
-floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/layout_scripts.stamp
+$(FLOW_RESULTS)/place_scripts.stamp: $(PLACE_SCRIPTS)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
+	touch $@
+
+$(FLOW_RESULTS)/cts_scripts.stamp: $(CTS_SCRIPTS)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/4_1_cts.odb
+	touch $@
+
+$(FLOW_RESULTS)/route_scripts.stamp: $(ROUTE_SCRIPTS)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb
+	touch $@
+
+$(FLOW_RESULTS)/final_scripts.stamp: $(FINAL_SCRIPTS)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/6_1_fill.odb
+	touch $@
+
+FLOW_INPUTS := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
+    $(FLOW_RESULTS)/floorplan_scripts.stamp $(FLOW_RESULTS)/place_scripts.stamp
+
+floorplan: $(FLOW_INPUTS)
 	$(ORFS) floorplan
 	ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$(FLOORPLAN_DEF_OUT) \
 	    $(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/2_floorplan_def.log
@@ -49,6 +81,23 @@ place: floorplan
 	    $(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/3_3_place_gp_def.log
 	$(MAKE) --no-print-directory layout-report layout-picture
 
+cts: place $(FLOW_RESULTS)/cts_scripts.stamp
+	$(ORFS) cts
+
+grt: cts $(FLOW_RESULTS)/route_scripts.stamp
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+final: route $(FLOW_RESULTS)/final_scripts.stamp
+	$(ORFS) finish
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $(FINAL_PICTURE)) \
+	    PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" \
+	    openroad -exit -no_init -threads 4 flow/picture.tcl > $(FLOW_LOGS)/6_picture.log 2>&1
+	@echo "picture: $(FINAL_PICTURE)"
+	$(MAKE) --no-print-directory layout-stage-report REPORT_STAGE=6_final
+
 # placed timing at the slow corner, and the global-route congestion over the spine
 layout-report:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=3_report_placed
@@ -56,7 +105,7 @@ layout-report:
 
 layout-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath $(PLACED_PICTURE)) \
-	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef" \
+	    PICTURE_LEFS="$(PICTURE_LEFS)" \
 	    openroad -exit -no_init -threads 4 flow/picture.tcl > $(FLOW_LOGS)/3_picture.log 2>&1
 	@echo "picture: $(PLACED_PICTURE)"
 
@@ -78,3 +127,18 @@ layout-check-cases:
 	    --floorplan tests/cases/floorplan_pin_wrong_side.def
 	! python3 scripts/check_floorplan.py --only settings --config tests/cases/config_routing_above_m7.mk
 	@echo "layout-check-cases: both bad cases are rejected"
+
+# timing, cells and clocks of a stage's database, e.g. make layout-stage-report REPORT_STAGE=5_1_grt;
+# the final one is timed on its extracted parasitics
+REPORT_STAGE ?= 6_final
+REPORT_SDC = $(or $(filter-out 4_1_cts 5_2_route,$(REPORT_STAGE)),$(if $(filter 4_1_cts,$(REPORT_STAGE)),4_cts,5_1_grt))
+layout-stage-report:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report \
+	    REPORT_STAGE=$(REPORT_STAGE) REPORT_ODB=$(REPORT_STAGE).odb REPORT_SDC=$(REPORT_SDC).sdc \
+	    $(if $(filter 6_final,$(REPORT_STAGE)),REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef) > /dev/null
+	grep -E '^$(REPORT_STAGE):' $(FLOW_LOGS)/$(REPORT_STAGE)_report.log
+
+# supply feed points of the sign-off drop analysis, from the final layout, for [power] in the configuration
+power-sources:
+	SOURCES_LEFS="$(PICTURE_LEFS)" SOURCES_DEF=$(FINAL_DEF) \
+	    openroad -exit -no_init -threads 4 flow/power_sources.tcl 2>&1 | grep '^sources'
