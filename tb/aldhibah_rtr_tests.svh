@@ -113,13 +113,15 @@
     wait_cycles(600);
     drain();
 
-    // the groups of one input share an output, for every input and output in turn
+    // The groups of one input share an output, for every input and output in turn. Two inputs
+    // share each output, so that each is served half the time and its queues fill up behind the
+    // group arbiter while credits stay plentiful.
     for (int shift = 0; shift < PORTS; shift++) begin
       for (int port = 0; port < ports; port++)
-        for (int group = 0; group < groups; group++) write_route(port, group, (port + shift) % PORTS);
+        for (int group = 0; group < groups; group++) write_route(port, group, (port - port % 2 + shift) % PORTS);
       for (int port = 0; port < ports; port++) begin
         logic [GROUP_CODES-1:0] mask = GROUP_CODES'(random64()) & all_groups();
-        stream(port, shift % 3 == 0 || mask == '0 ? all_groups() : mask, 512 + draw(513));
+        stream(port, shift % 3 == 0 || mask == '0 ? all_groups() : mask, shift % 4 == 3 ? 640 : 1024);
       end
       wait_cycles(150);
       drain();
