@@ -77,6 +77,7 @@
 
   // inputs share an output whose grant must move every cycle
   task automatic test_contention();
+    logic [GROUP_CODES-1:0] subsets [8];
     int window = 600;
     int sources [2][$];
     int targets [2];
@@ -115,15 +116,17 @@
 
     // The groups of one input share an output, for every input and output in turn. Two inputs
     // share each output, so that each is served half the time and its queues fill up behind the
-    // group arbiter while credits stay plentiful.
+    // group arbiter while credits stay plentiful. The set of groups sent changes every 40 cycles,
+    // so that each arbiter meets full, sparse and wrapping sets of requests.
+    subsets = '{all_groups(), 16'h5555 & all_groups(), 16'haaaa & all_groups(), 16'h0001 | 16'h0001 << (groups - 1),
+                16'h000c, all_groups() & ~16'h0004, all_groups() & ~16'h0007, 16'h0012};
     for (int shift = 0; shift < PORTS; shift++) begin
       for (int port = 0; port < ports; port++)
         for (int group = 0; group < groups; group++) write_route(port, group, (port - port % 2 + shift) % PORTS);
-      for (int port = 0; port < ports; port++) begin
-        logic [GROUP_CODES-1:0] mask = GROUP_CODES'(random64()) & all_groups();
-        stream(port, shift % 3 == 0 || mask == '0 ? all_groups() : mask, shift % 4 == 3 ? 640 : 1024);
+      for (int step = 0; step < 8; step++) begin
+        for (int port = 0; port < ports; port++) stream(port, subsets[(step + port) % 8], 1024);
+        wait_cycles(40);
       end
-      wait_cycles(150);
       drain();
     end
   endtask
