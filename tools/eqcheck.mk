@@ -5,7 +5,9 @@ EQCHECK_MK := 1
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR ?= $(BUILD)/synth/eqcheck
 EQ_WALL_S ?= 3600
-EQ_GOLDEN_X ?= free
+# below 8 groups the queue pointers are read past the end of their arrays by group numbers that never
+# occur, which the reference gives as x; with free such an x would have to match every value
+EQ_GOLDEN_X ?= dont_care
 EQ_PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
 
 comma := ,
