@@ -114,6 +114,15 @@
     wait_cycles(600);
     drain();
 
+    // a core reset must return every arbiter pointer to 0 before the group arbiters are used below
+    for (int port = 0; port < ports; port++) stream(port, all_groups(), 1024);
+    wait_cycles(100);
+    stop_traffic();
+    assert_core_reset();
+    repeat (7) @(posedge clk_csr);
+    release_core_reset();
+    while (cycle < accept_edge) @(posedge clk_core);
+
     // The groups of one input share an output, for every input and output in turn. Two inputs
     // share each output, so that each is served half the time and its queues fill up behind the
     // group arbiter while credits stay plentiful. The set of groups sent changes every 40 cycles,
@@ -354,28 +363,39 @@
     write_limit(2, reset_limit);
     write_limit(3, reset_limit);
 
-    // every group of input 0 on output 0, then one limit cut and another raised past the total
-    for (int group = 1; group < groups; group++) write_route(0, group, 0);
+    // every group of each input on its own output, then one limit cut and another raised past the
+    // total, so that the bound of 64 binds on every output
+    for (int port = 0; port < ports; port++)
+      for (int group = 0; group < groups; group++)
+        if (route_new[port][group] != port) write_route(port, group, port);
     clear_statistics();
-    hold[0] = 1'b1;
-    stream(0, all_groups(), 1024);
+    for (int port = 0; port < ports; port++) begin
+      hold[port] = 1'b1;
+      stream(port, all_groups(), 1024);
+    end
     waited = 0;
-    while (held_total[0] < groups * reset_limit && waited < 400) begin
+    while (held_total[9] < groups * reset_limit && waited < 400) begin
       wait_cycles(1);
       waited++;
     end
-    if (held_total[0] != groups * reset_limit)
-      fail($sformatf("output 0 holds %0d cells with every group at its limit, expected %0d", held_total[0], groups * reset_limit));
+    wait_cycles(20);
+    for (int port = 0; port < ports; port++)
+      if (held_total[port] != groups * reset_limit)
+        fail($sformatf("output %0d holds %0d cells with every group at its limit, expected %0d",
+                       port, held_total[port], groups * reset_limit));
     raised = DOWNSTREAM_ENTRIES - (groups - 2) * reset_limit + 3;
     if (raised > DOWNSTREAM_ENTRIES) raised = DOWNSTREAM_ENTRIES;
     write_limit(1, 1);
     write_limit(0, raised);
-    hold[0] = 1'b0;
+    clear_statistics();
+    for (int port = 0; port < ports; port++) hold[port] = 1'b0;
     wait_cycles(40);
-    hold[0] = 1'b1;
+    for (int port = 0; port < ports; port++) hold[port] = 1'b1;
     wait_cycles(100);
-    if (total_peak[0] != DOWNSTREAM_ENTRIES)
-      fail($sformatf("output 0 reached %0d outstanding cells with limits summing past %0d", total_peak[0], DOWNSTREAM_ENTRIES));
+    for (int port = 0; port < ports; port++)
+      if (total_peak[port] != DOWNSTREAM_ENTRIES)
+        fail($sformatf("output %0d reached %0d outstanding cells with limits summing past %0d",
+                       port, total_peak[port], DOWNSTREAM_ENTRIES));
     drain();
     write_limit(0, reset_limit);
     write_limit(1, reset_limit);
@@ -385,7 +405,7 @@
       clear_statistics();
       write_limit(2, limit);
       hold[3] = 1'b1;
-      stream(1, 16'h0004, 1024);
+      stream(3, 16'h0004, 1024);
       waited = 0;
       while (held_total[3] < limit && waited < 400) begin
         wait_cycles(1);
@@ -398,10 +418,10 @@
     end
     write_limit(2, reset_limit);
 
-    for (int group = 0; group < 6; group++) csr_expect(addr_limit(group), limit_value[group], $sformatf("LIMIT[%0d]", group));
-    csr_expect(addr_route(2, 0), 7, "ROUTE[2][0]");
-    csr_expect(addr_route(9, 5), 4, "ROUTE[9][5]");
-    csr_expect(addr_route(0, groups - 1), 0, $sformatf("ROUTE[0][%0d]", groups - 1));
+    for (int group = 0; group < groups; group++) csr_expect(addr_limit(group), limit_value[group], $sformatf("LIMIT[%0d]", group));
+    for (int port = 0; port < ports; port += 3)
+      for (int group = 0; group < groups; group += 2)
+        csr_expect(addr_route(port, group), route_new[port][group], $sformatf("ROUTE[%0d][%0d]", port, group));
   endtask
 
   task automatic test_core_reset();
@@ -546,6 +566,50 @@
     pulse_csr_reset(3);
     write_route(6, 1, 2);
     csr_expect(addr_route(6, 1), 2, "ROUTE[6][1]");
+
+    // the reset meets a read, then a write, at every step of the handshake
+    for (int group = 0; group < groups; group++) write_limit(group, 4 + group);
+    for (int delay = 0; delay < 20; delay++) begin
+      int group = delay % groups;
+      int next = (delay + 1) % groups;
+      int written = 20 + delay;
+      if (delay < 10) begin
+        start_background_access(1'b0, addr_limit(group), 16'(random64()));
+      end else begin
+        for (int port = 0; port < ports; port++)
+          if (group_bound[port][group] < written) group_bound[port][group] = written;
+        pause_exact();
+        start_background_access(1'b1, addr_limit(group), 16'(written));
+      end
+      repeat (delay % 10) @(negedge clk_csr);
+      @(negedge clk_csr);
+      rst_csr_n = 1'b0;
+      csr_resets++;
+      repeat (2) @(posedge clk_csr);
+      @(negedge clk_csr);
+      rst_csr_n = 1'b1;
+      csr_access(1'b0, addr_limit(next), 16'(random64()), first_data, first_completed, 1'b1);
+      wait_background();
+      if (background_completed && delay < 10 && background_data != 16'(limit_value[group]))
+        fail($sformatf("read of LIMIT[%0d] acknowledged before the clk_csr reset gives %0d, expected %0d",
+                       group, background_data, limit_value[group]));
+      if (!first_completed || first_data != 16'(limit_value[next]))
+        fail($sformatf("read of LIMIT[%0d] right after the clk_csr reset gives %0d, expected %0d",
+                       next, first_data, limit_value[next]));
+      if (delay >= 10) begin
+        csr_read(addr_limit(group), data);
+        if (data != 16'(written) && data != 16'(limit_value[group]))
+          fail($sformatf("LIMIT[%0d] written across the clk_csr reset reads %0d, expected %0d or %0d",
+                         group, data, written, limit_value[group]));
+        if (background_completed && data != 16'(written))
+          fail($sformatf("acknowledged write of LIMIT[%0d] reads %0d, expected %0d", group, data, written));
+        limit_value[group] = int'(data);
+        bound_settle[group] = cycle + 12;
+        resume_exact(cycle);
+      end
+    end
+    for (int group = 0; group < groups; group++) write_limit(group, reset_limit);
+
     wait_cycles(300);
     drain();
     check_counters("after the clk_csr resets");
