@@ -49,8 +49,23 @@ foreach entry $::sram_clock_pins {
   }
   incr index
 }
-global_connect
 puts "post cts: $index SRAM clock pins behind $gate_cell gates and $leaf_cell leaf buffers"
+
+# clocks left without a tree
+# the tree builder can leave a clock of ten registers or fewer on its port's net; such a net gets a
+# buffer of its own, so that every clock has a built tree
+foreach port {clk_core clk_csr} {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[is_register [$iterm getInst]] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_root \
+        -net_name ${port}_root
+      puts "post cts: $port had no tree and got a root buffer"
+      break
+    }
+  }
+}
+global_connect
 
 # timing with the tree
 # the constraints are read again, so that the port budgets count from the mean arrival of the tree
