@@ -59,7 +59,8 @@ set_output_delay {*}$csr_clock -max 2400 [get_ports {scan_out[7]}]
 set_output_delay {*}$csr_clock -min 0 [get_ports {scan_out[7]}]
 
 # raw resets
-# rst_core_n and rst_csr_n are asynchronous and reach only the reset synchronizers, so they are bounded to one core period
+# rst_core_n and rst_csr_n are asynchronous and reach only the reset synchronizers; they take no input delay, which
+# would count into this bound, and are held to one core period instead
 set_max_delay 1176.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_csr_n}]
 # their release is synchronized, so no hold check applies at the synchronizers
 set_false_path -hold -from [get_ports {rst_core_n rst_csr_n}]
