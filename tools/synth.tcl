@@ -1,4 +1,3 @@
-# gatesyn tools/synth.tcl top T out DIR sdc FILE threads N libs {..} files {..} [parameters {NAME=VALUE ..}]
 set options [dict create parameters {}]
 foreach {key value} $argv {
     dict set options $key $value
