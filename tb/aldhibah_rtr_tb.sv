@@ -67,7 +67,7 @@ module aldhibah_rtr_tb;
     forever #(CSR_PERIOD_NS / 2.0) clk_csr = ~clk_csr;
   end
 
-  // index of the current clk_core rising edge; between edges it holds the next one
+  // index of the current clk_core rising edge, or of the next one between edges
   longint cycle = 0;
 
   always @(posedge clk_core) cycle <= cycle + 1;
@@ -122,6 +122,9 @@ module aldhibah_rtr_tb;
   longint accept_edge = NEVER;
   bit models_on = 1'b0;
 
+  // transfers offered while the core is in reset, which the tile must not take
+  bit reset_noise = 1'b0;
+
   int route_old [PORTS][GROUP_CODES];
   int route_new [PORTS][GROUP_CODES];
   longint route_from [PORTS][GROUP_CODES];
@@ -160,8 +163,8 @@ module aldhibah_rtr_tb;
     expected_bad_write = 0;
   endfunction
 
-  // allocation edge of a cell is its downstream edge less ALLOCATION_LEAD; a table write counts
-  // from the request to one edge past its acknowledge
+  // A cell was allocated ALLOCATION_LEAD edges before the receiver saw it. A table write may act
+  // from its request to one edge past its acknowledge.
   function automatic bit route_allowed(int port, int group, int output_port, longint allocated);
     if (output_port == route_new[port][group] && allocated >= route_from[port][group]) return 1'b1;
     if (output_port == route_old[port][group] && allocated <= route_until[port][group] + 1) return 1'b1;
@@ -358,6 +361,11 @@ module aldhibah_rtr_tb;
     data_next = '0;
     if (!rst_core_n) begin
       flush_models();
+      if (reset_noise) begin
+        valid_next = 10'(random64(STREAM_SENDERS));
+        group_next = 40'(random64(STREAM_SENDERS));
+        for (int port = 0; port < ports; port++) data_next[64*port +: 64] = random64(STREAM_SENDERS);
+      end
     end else if (replay_on) begin
       word = stimulus_line(cycle + 1);
       valid_next = word[9:0];
@@ -627,6 +635,10 @@ module aldhibah_rtr_tb;
     if (!rst_core_n) begin
       if (core_reset_age >= 1 && (cell_out_valid != '0 || credit_out_valid != '0))
         fail($sformatf("valid output during core reset (cells %b, credits %b)", cell_out_valid, credit_out_valid));
+      if (reset_noise) begin
+        valid_next = 10'(random64(STREAM_RECEIVERS));
+        group_next = 40'(random64(STREAM_RECEIVERS));
+      end
     end else if (replay_on) begin
       word = stimulus_line(cycle + 1);
       compare_line(cycle);
@@ -727,9 +739,11 @@ module aldhibah_rtr_tb;
   // after csr_ack is seen low, so that it meets C7. The first access after any reset may wait
   // for the previous acknowledge to fall inside the port, so it is not timed. at_once raises the
   // request at once, so that a reset release can be followed by an access in the very next
-  // clk_csr cycle.
+  // clk_csr cycle. persistent keeps the request high through a clk_csr reset, after which the
+  // port takes it as a new access.
   task automatic csr_handshake(input bit write, input logic [7:0] address, input logic [15:0] value,
-                               output logic [15:0] data, output bit completed, input bit at_once);
+                               output logic [15:0] data, output bit completed, input bit at_once,
+                               input bit persistent);
     int waited;
     int resets_core;
     int resets_csr;
@@ -753,7 +767,7 @@ module aldhibah_rtr_tb;
     do begin
       @(negedge clk_csr);
       waited++;
-      if (!rst_csr_n) begin
+      if (!rst_csr_n && !persistent) begin
         csr_req = 1'b0;
         return;
       end
@@ -776,7 +790,10 @@ module aldhibah_rtr_tb;
     do begin
       @(negedge clk_csr);
       waited++;
-      if (!rst_csr_n) return;
+      if (!rst_csr_n) begin
+        completed = 1'b1;
+        return;
+      end
       if (waited > CSR_TIMEOUT) begin
         fail($sformatf("register port: csr_ack stays high after 0x%02h", address));
         return;
@@ -793,6 +810,7 @@ module aldhibah_rtr_tb;
     logic [7:0] address;
     logic [15:0] value;
     bit at_once;
+    bit persistent;
   } csr_request_t;
 
   csr_request_t csr_queue [$];
@@ -808,7 +826,7 @@ module aldhibah_rtr_tb;
     forever begin
       wait (csr_queue.size() > 0);
       request = csr_queue[0];
-      csr_handshake(request.write, request.address, request.value, data, completed, request.at_once);
+      csr_handshake(request.write, request.address, request.value, data, completed, request.at_once, request.persistent);
       csr_results[csr_finished + 1] = data;
       csr_outcomes[csr_finished + 1] = completed;
       void'(csr_queue.pop_front());
@@ -816,8 +834,9 @@ module aldhibah_rtr_tb;
     end
   end
 
-  function automatic int csr_submit(bit write, logic [7:0] address, logic [15:0] value, bit at_once);
-    csr_queue.push_back('{write: write, address: address, value: value, at_once: at_once});
+  function automatic int csr_submit(bit write, logic [7:0] address, logic [15:0] value, bit at_once,
+                                    bit persistent = 1'b0);
+    csr_queue.push_back('{write: write, address: address, value: value, at_once: at_once, persistent: persistent});
     csr_submitted++;
     return csr_submitted;
   endfunction
@@ -858,8 +877,9 @@ module aldhibah_rtr_tb;
   logic [15:0] background_data = '0;
   bit background_completed = 1'b0;
 
-  function automatic void start_background_access(bit write, logic [7:0] address, logic [15:0] value);
-    background_ticket = csr_submit(write, address, value, 1'b0);
+  function automatic void start_background_access(bit write, logic [7:0] address, logic [15:0] value,
+                                                  bit persistent = 1'b0);
+    background_ticket = csr_submit(write, address, value, 1'b0, persistent);
   endfunction
 
   task automatic wait_background();

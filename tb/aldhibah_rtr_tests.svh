@@ -337,7 +337,7 @@
     drain();
   endtask
 
-  // tables and limits change under traffic; the downstream bound must hold throughout
+  // tables and limits change under traffic, and the downstream bound holds throughout
   task automatic test_reconfig();
     int raised;
     int waited;
@@ -451,7 +451,7 @@
     wait_cycles(BUFFER_ENTRIES + 20);
     check_counters("before the core reset");
 
-    // a read in flight meets the reset; cells and a credit at the first accepting edge
+    // a read in flight meets the reset, then cells and a credit arrive at the first accepting edge
     start_background_access(1'b0, addr_route(3, 1), '0);
     wait_cycles(8);
     assert_core_reset();
@@ -471,13 +471,18 @@
     stream(8, all_groups(), 600);
     wait_cycles(200);
 
-    // an access made during the reset waits for its end
+    // an access made during the reset waits for its end, while cells and credits offered in
+    // the reset are not taken
     assert_core_reset();
+    wait_cycles(1);
+    reset_noise = 1'b1;
     repeat (2) @(posedge clk_csr);
     fork
       write_limit(5, 3);
     join_none
-    repeat (6) @(posedge clk_csr);
+    repeat (5) @(posedge clk_csr);
+    reset_noise = 1'b0;
+    @(posedge clk_csr);
     release_core_reset();
     released = cycle;
     wait (csr_finished == csr_submitted);
@@ -488,10 +493,15 @@
 
     // an access in the first clk_csr cycle after the reset
     assert_core_reset();
-    repeat (7) @(posedge clk_csr);
+    wait_cycles(1);
+    reset_noise = 1'b1;
+    repeat (6) @(posedge clk_csr);
+    reset_noise = 1'b0;
+    @(posedge clk_csr);
     release_core_reset();
     write_route(6, 2, 1);
     wait_cycles(200);
+    check_counters("after cells and credits offered during a core reset");
 
     // a write in flight meets the reset
     stream(4, all_groups() & ~GROUP_CODES'(4), 600);
@@ -567,14 +577,16 @@
     write_route(6, 1, 2);
     csr_expect(addr_route(6, 1), 2, "ROUTE[6][1]");
 
-    // the reset meets a read, then a write, at every step of the handshake
+    // The reset meets a read, then a write, at every step of the handshake. A read held through
+    // the reset is taken again and completes, the others are dropped by the requester.
     for (int group = 0; group < groups; group++) write_limit(group, 4 + group);
     for (int delay = 0; delay < 20; delay++) begin
       int group = delay % groups;
       int next = (delay + 1) % groups;
       int written = 20 + delay;
+      bit persistent = delay < 10 && delay % 2 == 1;
       if (delay < 10) begin
-        start_background_access(1'b0, addr_limit(group), 16'(random64()));
+        start_background_access(1'b0, addr_limit(group), 16'(random64()), persistent);
       end else begin
         for (int port = 0; port < ports; port++)
           if (group_bound[port][group] < written) group_bound[port][group] = written;
@@ -588,7 +600,11 @@
       repeat (2) @(posedge clk_csr);
       @(negedge clk_csr);
       rst_csr_n = 1'b1;
-      csr_access(1'b0, addr_limit(next), 16'(random64()), first_data, first_completed, 1'b1);
+      if (persistent) begin
+        wait_background();
+        if (!background_completed) fail($sformatf("read of LIMIT[%0d] held through the clk_csr reset did not complete", group));
+      end
+      csr_access(1'b0, addr_limit(next), 16'(random64()), first_data, first_completed, !persistent);
       wait_background();
       if (background_completed && delay < 10 && background_data != 16'(limit_value[group]))
         fail($sformatf("read of LIMIT[%0d] acknowledged before the clk_csr reset gives %0d, expected %0d",
