@@ -422,6 +422,9 @@
     for (int port = 0; port < ports; port += 3)
       for (int group = 0; group < groups; group += 2)
         csr_expect(addr_route(port, group), route_new[port][group], $sformatf("ROUTE[%0d][%0d]", port, group));
+    for (int port = 0; port < ports; port++) stream(port, all_groups(), 900);
+    wait_cycles(150);
+    drain();
   endtask
 
   task automatic test_core_reset();
@@ -521,8 +524,12 @@
     resume_exact(cycle);
     wait_cycles(100);
 
+    // reads carry random data, so traffic after them shows that no read wrote a table or limit
     drain();
     check_tables();
+    for (int port = 0; port < ports; port++) stream(port, all_groups(), 900);
+    wait_cycles(150);
+    drain();
     check_counters("after the core resets");
   endtask
 
