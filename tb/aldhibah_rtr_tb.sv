@@ -566,7 +566,6 @@ module aldhibah_rtr_tb;
     longint credit_edge;
     int source = -1;
     int latency;
-    int total;
     if (group >= groups) begin
       fail($sformatf("output %0d: cell with group %0d at %0d groups", output_port, group, groups));
       return;
@@ -727,7 +726,6 @@ module aldhibah_rtr_tb;
   // register port driver
   localparam int CSR_TIMEOUT = 400;
   localparam int CSR_ACK_EDGES = 5;
-  longint csr_request_edge = 0;
   longint csr_ack_edge = 0;
   realtime core_release_time = -1000.0;
   int core_resets = 0;
@@ -762,7 +760,6 @@ module aldhibah_rtr_tb;
     csr_we = write;
     csr_addr = address;
     csr_wdata = value;
-    csr_request_edge = cycle;
     waited = 0;
     do begin
       @(negedge clk_csr);
@@ -1119,13 +1116,14 @@ module aldhibah_rtr_tb;
 
   initial begin : main
     int seed;
-    bit known = 1'b0;
+    bit known;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    for (int stream = 0; stream < 4; stream++) begin
-      random_state[stream] = random_state[stream] ^ (64'(seed) * 64'h1000_0000_01b3);
-      for (int step = 0; step < 8; step++) void'(random64(stream));
+    for (int index = 0; index < 4; index++) begin
+      random_state[index] = random_state[index] ^ (64'(seed) * 64'h1000_0000_01b3);
+      for (int step = 0; step < 8; step++) void'(random64(index));
     end
+    known = 1'b0;
     foreach (TESTS[index]) if (TESTS[index] == test_name) known = 1'b1;
     if (!known) begin
       fail($sformatf("no test named %s", test_name));

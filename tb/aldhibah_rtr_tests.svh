@@ -78,6 +78,7 @@
   // inputs share an output whose grant must move every cycle
   task automatic test_contention();
     logic [GROUP_CODES-1:0] subsets [8];
+    logic [GROUP_CODES-1:0] every;
     int window = 600;
     int sources [2][$];
     int targets [2];
@@ -127,8 +128,9 @@
     // share each output, so that each is served half the time and its queues fill up behind the
     // group arbiter while credits stay plentiful. The set of groups sent changes every 40 cycles,
     // so that each arbiter meets full, sparse and wrapping sets of requests.
-    subsets = '{all_groups(), 16'h5555 & all_groups(), 16'haaaa & all_groups(), 16'h0001 | 16'h0001 << (groups - 1),
-                16'h000c, all_groups() & ~16'h0004, all_groups() & ~16'h0007, 16'h0012};
+    every = all_groups();
+    subsets = '{every, 16'h5555 & every, 16'haaaa & every, 16'h0001 | 16'h0001 << (groups - 1),
+                16'h000c, every & ~16'h0004, every & ~16'h0007, 16'h0012};
     for (int shift = 0; shift < PORTS; shift++) begin
       for (int port = 0; port < ports; port++)
         for (int group = 0; group < groups; group++) write_route(port, group, (port - port % 2 + shift) % PORTS);
@@ -429,7 +431,6 @@
 
   task automatic test_core_reset();
     logic [15:0] data;
-    bit completed;
     longint released;
 
     write_route(3, 1, 7);
@@ -536,7 +537,6 @@
   task automatic test_csr_reset();
     logic [15:0] data;
     logic [15:0] first_data;
-    bit completed;
     bit first_completed;
     longint delivered_before;
     int raised = reset_limit + 4;
