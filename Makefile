@@ -5,7 +5,7 @@ CONFIG := signoff/$(TOP).toml
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all ci check-design check-function placed-netlist-eqcheck clean
+.PHONY: all ci check-design check-function placed-netlist-eqcheck signoff clean
 
 all: place
 
@@ -20,6 +20,11 @@ check-design:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# the whole sign-off from a clean build, then the project's own checks of the final database
+signoff: final
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory layout-check checks
 
 # function checks with coverage and mutants, as CI runs them
 check-function:

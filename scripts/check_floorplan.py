@@ -17,6 +17,8 @@ INTERFACE_ORDER = ["cell_in", "credit_out", "cell_out", "credit_in"]
 FIELD_WIDTHS = {"valid": 1, "group": 4, "data": 64}
 SRAM = "fakeregfile_64x64"
 SRAM_PIN_KEEPOUT_UM = 10.0
+# the end SRAMs are snapped to the M4 track grid, so flush means within one M4 pitch of the core edge
+M4_PITCH_UM = 0.048
 SPINE_WIDTH_UM = 24.0
 SPINE_DENSITY_PCT = 50.0
 M7_RESERVED_SHARE = 1.0 / 3.0
@@ -159,12 +161,13 @@ def check_macros(check, design, sizes, settings):
         centre = (box[1] + box[3]) / 2.0
         top = die[3] - (port % 5) * band
         in_band = top - band <= centre <= top
-        flush = box[1] == core[1] or box[3] == core[3]
+        flush = 0 <= box[1] - core[1] < round(M4_PITCH_UM * units) or 0 <= core[3] - box[3] < round(M4_PITCH_UM * units)
         check.expect(in_band or flush, f"SRAM of port {port} is centred outside its band and not flush with the core edge")
+        pitch = round(M4_PITCH_UM * units)
         if port % 5 == 0:
-            check.expect(box[3] == core[3], f"SRAM of port {port} is not flush with the north core edge")
+            check.expect(0 <= core[3] - box[3] < pitch, f"SRAM of port {port} is not flush with the north core edge")
         if port % 5 == 4:
-            check.expect(box[1] == core[1], f"SRAM of port {port} is not flush with the south core edge")
+            check.expect(0 <= box[1] - core[1] < pitch, f"SRAM of port {port} is not flush with the south core edge")
         pin_x = box[2] if port < 5 else box[0]
         reach = round(SRAM_PIN_KEEPOUT_UM * units)
         front = (pin_x, pin_x + reach) if port < 5 else (pin_x - reach, pin_x)
