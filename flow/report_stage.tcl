@@ -87,3 +87,18 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
   set slew [expr {max($slew, [get_property $pin slew_max])}]
 }
 puts [format "%s: largest slew at a register clock pin %.1f ps" $stage $slew]
+
+# data transitions between 100 and 150 ps at SS, which the 100 ps limit of revision B0 would repair
+set slow_pins 0
+set slow_nets {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin is_clock]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew > 100.0} {
+    incr slow_pins
+    dict set slow_nets [get_full_name [get_property $pin net]] 1
+  }
+}
+puts [format "%s: %d pins on %d nets with a data transition over 100 ps" $stage $slow_pins [dict size $slow_nets]]

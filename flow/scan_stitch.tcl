@@ -130,9 +130,10 @@ dict for {chain entry} $chains {
 close $chain_file
 
 # scan enable tree
-# the SE pins are cut by place into groups of at most 24, each behind a buffer at its centre,
-# and the buffers again, until 24 or fewer are left for a root buffer at the port; the levels
-# above the leaves drive long wires, so they take BUFx12f
+# the SE pins are cut by place into groups of at most 24, each behind a buffer at its centre, and
+# the buffers again into groups of at most 8, until 8 or fewer are left for a root buffer at the
+# port; the levels above the leaves drive long wires, so they take BUFx12f and fewer loads, which
+# holds their transitions under the 100 ps of revision B0
 proc split_by_place {sinks limit} {
   if {[llength $sinks] <= $limit} {
     return [list $sinks]
@@ -147,7 +148,8 @@ proc split_by_place {sinks limit} {
                  [split_by_place [lrange $sorted $half end] $limit]]
 }
 
-set fanout 24
+set leaf_fanout 24
+set fanout 8
 set scan_enable [port_net scan_en]
 set sinks {}
 foreach inst [$block getInsts] {
@@ -158,9 +160,10 @@ foreach inst [$block getInsts] {
 }
 set level 0
 while {[llength $sinks] > $fanout} {
+  set limit [expr {$level == 0 ? $leaf_fanout : $fanout}]
   set next {}
   set index 0
-  foreach group [split_by_place $sinks $fanout] {
+  foreach group [split_by_place $sinks $limit] {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
     set name "scan_en_buffer_${level}_$index"
