@@ -5,7 +5,7 @@ CONFIG := signoff/$(TOP).toml
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all ci check-design check-function placed-netlist-eqcheck signoff clean
+.PHONY: all ci check-design check-function placed-netlist-eqcheck signoff doc-picture clean
 
 all: place
 
@@ -25,6 +25,10 @@ clean:
 signoff: final
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory layout-check checks
+
+# the README's picture: the final layout picture scaled down
+doc-picture: $(FINAL_PICTURE)
+	convert $< -resize 640x -colors 96 PNG8:doc/images/$(TOP)_a0.png
 
 # function checks with coverage and mutants, as CI runs them
 check-function:

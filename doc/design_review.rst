@@ -6,9 +6,10 @@ concrete cases through it, and read a second time after its first fixes. Each
 row gives a failing case that was shown, its severity, the fix now in the
 specification or the reason for none, and the run that covers it. Bench runs
 are named by their plusargs, and the model-checking runs are those of
-``make model``. None of the covering runs has been made yet, and each row names
-the run that will cover its case. Layout runs follow the first placement and
-the first full sign-off pass.
+``make model``. Every bench run, model-checking run and reference-model test
+named below passes at commit ``90cc008``, and the layout rows are covered by
+the placement, routing and sign-off runs of ``runs/``. One row is still open
+and says so.
 
 .. list-table:: Plan review
    :header-rows: 1
@@ -48,29 +49,33 @@ the first full sign-off pass.
        eligibility, limit writes above 64 ignored, a cell without a free
        entry dropped and counted.
      - ``+test=reconfig`` (the receiver model asserts its 64 entries), the
-       pipeline model's total invariant
+       credit-link model (its run without the total condition fails)
    * - The allocation loop at SS: 25 LVT levels at 39 ps fill the 975 ps of a
        stage and leave nothing for wire.
      - high
      - 22 levels after precomputation, SLVT cells in the loop within the 28%
        cap, ``rtr_alloc`` placed within about 50 um.
-     - will be covered by placed timing at SS, with the loop's worst path in
-       the run record of the first trial netlist
+     - placed timing at SS: the loop's worst path has +140 ps after placement
+       (``runs/r02_placement_6_groups.rst``), with SLVT cells at 1% of the
+       tile
    * - The crossbar spine was sized at all of its tracks (640 nets over 59
        tracks an um, 10.8 um), with none left for the layer adjustment, the
        straps, the pin access of the crossbar's cells and its control nets.
      - high
      - A spine of 24 um at 50% placement density, derived from 780 nets at 60%
        of the tracks.
-     - will be covered by the global-route congestion map and overflow count
-       of each placement, kept with its run record
+     - the global-route congestion of each placement: 13 tracks of overflow,
+       none over the spine (``runs/r02_placement_6_groups.rst``), and none
+       after the router's layer adjustments (``runs/r03_first_route.rst``)
    * - The credit round trip between tiles is 10 cycles, not 9. A prompt
        receiver model hid it, and one group alone runs at 8/10 of the link at
        the reset limit.
      - medium
      - The specification states 10, the bench's receiver returns credits with
        a tile's delay, and the workload raises the group's limit to 16.
-     - ``+test=workload``, ``+test=latency`` (one group alone at 8/10)
+     - ``+test=workload``, ``+test=latency`` (one group alone sends
+       ``min(LIMIT, 10)`` cells in 10 cycles, at the reset limit and at a
+       written limit of 7)
    * - The crossbar select registered at edge 2 acts a cycle before its SRAM
        data, so an output whose grant moves every cycle sends the previous
        input's payload.
@@ -97,14 +102,15 @@ the first full sign-off pass.
      - medium
      - Straps over each SRAM for 7.5 mW, and clock gates that stop idle SRAM
        clocks.
-     - will be covered by the power and IR checks of the first full sign-off
-       pass, with the drop map at the SRAMs kept in its run record
+     - the power and IR checks of the first full sign-off pass
+       (``runs/r04_first_signoff.rst``)
    * - A clock tree built to 100 ps at SS shows 66 to 70 ps at the typical
        corner against the limit of 60 ps, and each SRAM clock pin is 25 fF.
      - medium
      - The tree is built to 85 ps at SS, the SDC keeps 100 ps, and each SRAM
        clock pin has its own leaf buffer.
-     - will be covered by the clocks check of the first full sign-off pass
+     - the clocks check of the first full sign-off pass
+       (``runs/r04_first_signoff.rst``)
    * - 190 x 127 um is 43.5% utilization, not 46%. SRAMs centred on the end
        bands stick 1.3 um out of the core, and the staggered columns overlap
        in height, so one SRAM's pins face another's obstruction.
@@ -141,16 +147,16 @@ the first full sign-off pass.
      - None in the tile, since recovering a link would need a new handshake
        on every link. All tiles and endpoints of a connected fabric are held
        in core reset together.
-     - will be covered by a three-tile chain among the reference model's
-       tests
+     - the reference model's three-tile chain tests (reset together, and one
+       tile reset alone, which hangs its link)
    * - The hand-off abstract showed the reserved M7 tracks as obstructions, so
        the level above could not run its buses over the tile.
      - medium
      - The reserved tracks are obstructions only while the tile is routed,
        and the abstract blocks only the M7 shapes that the tile uses.
-     - will be covered by a check of the hand-off LEF's M7 obstructions
-       against the reserved tracks in the floorplan-target script, once the
-       views are built
+     - open: the hand-off views are not built yet, and no check of the
+       abstract's M7 obstructions exists. The tile's own routing keeps a third
+       of the M7 tracks free (``make measure``).
    * - The ports took transfers from the third edge after the release. In
        silicon the release can reach the synchronizer a period late and its
        first stage can resolve late, so a cell at edge 3 or 4 is lost with

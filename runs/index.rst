@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is a run that decided something. Slack figures are at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty.
+Area is standard-cell area without the SRAMs (2,341 um2 for the ten).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow (tracks)
+     - DRC
+     - area (um2)
+     - record
+   * - 01
+     - ``dbc1ae7``
+     - global placement, 8 groups
+     - -1,499 (scan ports); +98.2 functional
+     - -19,200
+     - not timed
+     - 45
+     - not run
+     - 9,486 (synthesis)
+     - ``r01_first_synthesis_and_placement.rst``
+   * - 02
+     - ``4f5b071``
+     - global placement, 6 groups
+     - +140.0
+     - 0
+     - not timed
+     - 13
+     - not run
+     - 8,677 (synthesis)
+     - ``r02_placement_6_groups.rst``
+   * - 03
+     - ``0c5abbe``
+     - routed, GDS
+     - +163.0 (flow's estimate)
+     - 0
+     - +23.2 SS, +7.0 FF
+     - 0
+     - 0 (router)
+     - 10,720
+     - ``r03_first_route.rst``
+   * - 04
+     - ``0c5abbe``
+     - whole sign-off
+     - +173.3
+     - 0
+     - +7.2
+     - 0
+     - 0 (deck)
+     - 10,720
+     - ``r04_first_signoff.rst``
+
+``signoff.csv`` holds the figures that the sign-off command recorded.
