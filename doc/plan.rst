@@ -633,3 +633,13 @@ margin beyond its own uncertainty on port and SRAM paths, and A0 keeps
 placement room beside the port registers and SRAM pins where these buffers go.
 A0's flow records the nets with transitions between 100 and 150 ps, so that the
 size of B0's transition repair is known early. These counts are estimates.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``90cc008``, after the first full pass from
+synthesis to GDS and a whole sign-off run in which every check of the design
+passed. A0 measured 3,943 hold buffers, 3.18% of the cell area. A later RTL
+change needs a reason from a report, a review or a failing test, and the
+reason is recorded with the change.

@@ -51,7 +51,8 @@ Closed: the specification and review table, model checking and the reference
 model, the RTL at full size with `NUM_GROUPS` = 6, the testbench (12 runs,
 100% line and branch coverage, all mutants of the default draw caught),
 constraints for `func` and `shift`, the layout flow from synthesis to GDS, and
-a whole sign-off run of A0 in which every check passed but `record`.
+a whole sign-off run of A0 in which every check passed but `record`. The RTL
+is frozen at commit `90cc008` (`doc/plan.rst`, RTL freeze).
 
 Open:
 - The hand-off views (LEF, Liberty, SPEF, SDC) are not built yet, and with
