@@ -58,5 +58,15 @@ Area is standard-cell area without the SRAMs (2,341 um2 for the ten).
      - 0 (deck)
      - 10,720
      - ``r04_first_signoff.rst``
+   * - 05
+     - ``90cc008``
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +173.3
+     - 0
+     - +7.2
+     - 0
+     - 0 (deck)
+     - 10,720
+     - ``r05_recorded_signoff.rst``
 
-``signoff.csv`` holds the figures that the sign-off command recorded.
+``signoff.csv`` holds the figures that run 05 recorded.

@@ -19,8 +19,8 @@ check of the design passed. The run failed only on ``record``, because
    SIGNOFF FAIL aldhibah_rtr (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 A second whole run with ``--record`` was then made on a clean rebuild of
-commit ``90cc008``, whose final DEF is byte-identical to this run's; its
-outcome is in the README and in ``signoff.csv``.
+commit ``90cc008``, whose final DEF is byte-identical to this run's. It
+passed (``r05_recorded_signoff.rst``).
 
 .. list-table:: Violations by class, run 04
    :header-rows: 1

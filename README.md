@@ -19,30 +19,32 @@ by `make final doc-picture`.
 
 ## Targets and results
 
-Revision A0 at commit `90cc008`. The sign-off figures come from the whole
-sign-off run of `runs/r04_first_signoff.rst`, made on a final DEF that a clean
-rebuild of this commit reproduces byte for byte. The project's own measures
-come from `make measure` on that rebuild.
+Revision A0 at commit `90cc008` is signed off: a whole `signoff run --record`
+on a clean rebuild of that commit ended in SIGNOFF PASS (28 checks passed,
+`runs/r05_recorded_signoff.rst`, figures in `runs/signoff.csv`). Its final
+DEF is byte-identical to that of the first whole run (`runs/r04_first_signoff.rst`),
+whose figures it repeats. The project's own measures come from `make measure`
+on the same rebuild.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 850 MHz (1,176.5 ps), 35 ps uncertainty, 5% OCV | +173.3 ps worst slack, no failing endpoint | sign-off slack, both modes, SS/TT/FF |
-| hold at SS and FF | 5 ps uncertainty | +7.2 ps worst slack | sign-off slack |
+| core clock, setup at SS | 850 MHz (1,176.5 ps), 35 ps uncertainty, 5% OCV | +173.3 ps worst slack (`func`), +307.2 ps (`shift`) | sign-off slack, both modes, SS/TT/FF |
+| hold at SS and FF | 5 ps uncertainty | +24.9 ps at SS, +7.2 ps at FF | sign-off slack |
 | register-port clock, scan shift | 8 ns; 10 ns in `shift` | met | sign-off slack |
 | port budgets | 530 ps in, 470 ps out; register port 4 ns | met (sdc 23 of 23) | sign-off sdc, slack |
 | max transition | 100 ps clock, 150 ps data | met (electrical 13 of 13) | sign-off electrical |
-| clock tree | 60 ps clock-pin slew at TT; port registers near the mean arrival | met (clocks 16 of 16) | sign-off clocks |
+| clock tree | 60 ps clock-pin slew at TT; port registers near the mean arrival | 47.8 ps slew; port skew 7.9 ps; insertion 223 ps at SS | sign-off clocks |
 | clock insertion and skew | under 300 ps insertion | `clk_core` 160 to 210 ps, skew 77 ps; `clk_csr` 44 to 52 ps | `make measure` |
 | SLVT share | at most 28% of cells | 1.01% | `make measure` |
 | outline | 3:2 at 46% starting utilization | 189.54 x 126.36 um core (1.500), 46.12% at the floorplan, 55.05% final | `make layout-check`, `make measure` |
 | pins | ports 0-4 west, 5-9 east in port order; register port, clocks and scan south | met | `make layout-check` |
 | routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | M7 56.55% free | sign-off routing, `make measure` |
-| static IR drop | 3% a rail (18.9 mV), 2.5 mW per SRAM | met (ir 2 of 2) | sign-off ir |
+| static IR drop | 3% a rail (18.9 mV), 2.5 mW per SRAM | 2.08% (13.1 mV), estimate | sign-off ir |
 | DRC, LVS | no class beyond a stock block's | met | sign-off drc, lvs |
 | throughput | 544 Gb/s | 544.0 Gb/s | bench, `+test=workload` |
 | idle latency | at most 8 cycles | 6 cycles | bench, `+test=latency` |
 | cells | about 50,000 planned | 63,529 synthesized, 74,166 placed and routed | sign-off size, flow report |
-| power | | 66.3 mW on the workload (estimate) | sign-off power |
+| power | | 66.3 mW on the workload, 45.7 mW of it in the SRAMs (estimate) | sign-off power |
 | hold buffers (B0 limit) | under 8% of cell area after the ECO | 3,943 cells, 3.18% in A0 | `make measure` |
 
 ## Status
@@ -51,8 +53,8 @@ Closed: the specification and review table, model checking and the reference
 model, the RTL at full size with `NUM_GROUPS` = 6, the testbench (12 runs,
 100% line and branch coverage, all mutants of the default draw caught),
 constraints for `func` and `shift`, the layout flow from synthesis to GDS, and
-a whole sign-off run of A0 in which every check passed but `record`. The RTL
-is frozen at commit `90cc008` (`doc/plan.rst`, RTL freeze).
+a whole sign-off run of A0 with SIGNOFF PASS. The RTL is frozen at commit
+`90cc008` (`doc/plan.rst`, RTL freeze).
 
 Open:
 - The hand-off views (LEF, Liberty, SPEF, SDC) are not built yet, and with
@@ -60,7 +62,7 @@ Open:
 - Revision B0, the hold-and-transition ECO, is not started.
 - The cell count is 27% above the planned 50,000 at the smallest allowed
   `NUM_GROUPS` (`doc/plan.rst`, Sizing).
-- The equivalence job takes an unknown of the RTL as a free value, because
+- The equivalence job takes an unknown of the RTL as don't-care, because
   two queue-pointer reads at 6 groups can index past their arrays for group
   codes that never reach them (`tools/README.rst`).
 - Paths, power and IR drop at the SRAMs rest on the SRAM's typical-only
