@@ -26,6 +26,15 @@ DEF is byte-identical to that of the first whole run (`runs/r04_first_signoff.rs
 whose figures it repeats. The project's own measures come from `make measure`
 on the same rebuild.
 
+The layout at the head of main differs from the signed-off one by commit
+`a9e15be` (the scan-enable tree takes at most 8 loads above its leaves, which
+takes its worst net from 149 ps to 112 ps). A whole sign-off run on that
+layout passed every check but `record`: setup slack at SS rose from 173.3 to
+198.3 ps, 1.6 ps past the record's 2% band, and hold at FF is +8.0 ps. That
+item stands in `signoff/pending` until a run with `--record` is made at the
+head, so the head is SIGNOFF OPEN and the signed-off layout is that of
+`90cc008`.
+
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, setup at SS | 850 MHz (1,176.5 ps), 35 ps uncertainty, 5% OCV | +173.3 ps worst slack (`func`), +307.2 ps (`shift`) | sign-off slack, both modes, SS/TT/FF |
