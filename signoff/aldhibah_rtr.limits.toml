@@ -90,3 +90,10 @@ min = 544.0
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 8
+
+# outline at 46% starting utilization: 3:2 core of 189.54 x 126.36 um from the synthesized
+# cell and SRAM area, with five rows of pin margin (24,810 um2 at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+min = 24600.0
+max = 25000.0
