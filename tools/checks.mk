@@ -107,3 +107,31 @@ measure-cases:
 	grep -x 'FAIL hold buffers.*' $(CHECKS_DIR)/measure_hold_over.txt
 	test $$(cat $(CHECKS_DIR)/measure_*_over.txt $(CHECKS_DIR)/measure_m7_crowded.txt | grep -c '^FAIL') -eq 3
 	@echo "measure-cases: each bad case fails its own measure"
+
+# reading aids for the run record: clock sinks by class, hold-buffer chains by what they feed, and the
+# worst paths into the allocator and the crossbar with the crossbar's longest nets, at SS
+REVIEW_ODB ?= $(FLOW_RESULTS)/6_final.odb
+REVIEW_SDC ?= $(FLOW_RESULTS)/6_final.sdc
+REVIEW_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+REVIEW_DIR ?= $(CHECKS_DIR)/review
+
+.PHONY: clock-review path-report
+
+clock-review: $(REVIEW_ODB)
+	mkdir -p $(REVIEW_DIR)
+	SINKS_ODB=$(REVIEW_ODB) SINKS_SDC=$(REVIEW_SDC) SINKS_SPEF=$(REVIEW_SPEF) SINKS_LIBS="$(SYNTH_LIBS)" \
+	    SINKS_CLOCK=clk_core SINKS_OUT=$(REVIEW_DIR)/clock_sinks.csv \
+	    $(LAYPNR) -exit -no_init -threads 4 tools/clock_sinks.tcl > $(REVIEW_DIR)/clock_sinks.log 2>&1 \
+	    || { tail -n 20 $(REVIEW_DIR)/clock_sinks.log; exit 1; }
+	HOLD_ODB=$(REVIEW_ODB) HOLD_OUT=$(REVIEW_DIR)/hold_buffers.csv \
+	    $(LAYPNR) -exit -no_init -threads 4 scripts/hold_buffers.tcl > $(REVIEW_DIR)/hold_buffers.log 2>&1 \
+	    || { tail -n 20 $(REVIEW_DIR)/hold_buffers.log; exit 1; }
+	python3 scripts/clock_review.py --sinks $(REVIEW_DIR)/clock_sinks.csv --holds $(REVIEW_DIR)/hold_buffers.csv \
+	    | tee $(REVIEW_DIR)/clock_review.txt
+
+path-report: $(REVIEW_ODB)
+	mkdir -p $(REVIEW_DIR)
+	PATHS_ODB=$(REVIEW_ODB) PATHS_SDC=constraints/func.sdc PATHS_SPEF=$(REVIEW_SPEF) PATHS_LIBS="$(SYNTH_LIBS)" \
+	    $(LAYPNR) -exit -no_init -threads 4 tools/path_report.tcl > $(REVIEW_DIR)/paths_ss.txt 2>&1 \
+	    || { tail -n 20 $(REVIEW_DIR)/paths_ss.txt; exit 1; }
+	grep -E '^paths:|slack \(|^net ' -A0 $(REVIEW_DIR)/paths_ss.txt
