@@ -14,9 +14,9 @@ structure of the allocator in the same slides (section "Developing"), with
 requests from the inputs, the outputs as resources and one chosen input for
 each output. The 2014 overview slides of the same title are background only.
 
-The tile is built in ASAP7 as one flat block of about 50,000 cells and ten
-``fakeregfile_64x64`` SRAMs, with a core clock ``clk_core`` of 850 MHz and a
-register-port clock ``clk_csr`` of 125 MHz. Everything seen at the ports and
+The tile is built in ASAP7 as one flat block of 63,529 synthesized cells
+(about 74,000 after layout) and ten ``fakeregfile_64x64`` SRAMs, with a core
+clock ``clk_core`` of 850 MHz and a register-port clock ``clk_csr`` of 125 MHz. Everything seen at the ports and
 registers is specified in the interface specification (``interface.rst``).
 Figures that rest on the SRAM's
 typical-only view, or on the planning estimate of the area, are marked as
@@ -27,11 +27,10 @@ Sizing
 ------
 
 ``NUM_GROUPS``, the number of destination groups and so of queues at each
-input, moves the size most, since one group adds about 1,400 cells across the
-tile.
-It may lie between 6 and 12. Synthesis of the whole RTL at 8 groups gives the
-first cell count, and ``NUM_GROUPS`` is then set to the value in that range
-whose count comes nearest 50,000. ``NUM_PORTS`` is fixed at 10.
+input, moves the size most. It may lie between 6 and 12, and ``NUM_PORTS`` is
+fixed at 10. The plan set out from about 50,000 cells at 8 groups, and
+``NUM_GROUPS`` was to be the value whose count came nearest that figure once
+the whole RTL had been synthesized.
 
 The first synthesis at the slow corner gave these counts, SRAMs included:
 
@@ -54,11 +53,14 @@ The first synthesis at the slow corner gave these counts, SRAMs included:
      - 83,923
      - 16,999
 
-One group adds about 3,600 cells, more than twice the estimate above, mostly
-in the allocator's counters and the register port's decoded tables. About a
+One group adds about 3,600 cells, where the plan had assumed 1,400, mostly in
+the allocator's counters and the register port's decoded tables. About a
 quarter of every count is inverters, because the kit's flip-flops and scan
 flip-flops have only an inverted output and synthesis keeps each register's
-polarity. ``NUM_GROUPS`` is therefore 6, the allowed value nearest 50,000 cells.
+polarity. ``NUM_GROUPS`` is therefore 6, the smallest allowed value, and the
+planned size of the tile is the count measured there: 63,529 cells at RTL
+freeze, SRAMs included, of which 13,977 are flip-flops.
+
 The reset credit limit is then floor(64 / 6) = 10, which covers the credit
 round trip of 10 cycles.
 
@@ -73,7 +75,7 @@ Units
    * - unit
      - copies
      - contents
-     - cells at 8 groups (estimate)
+     - cells at 8 groups (planning estimate)
    * - ``rtr_ingress``
      - 10
      - input register, admission, free list, next-pointer array, head, tail
@@ -116,8 +118,8 @@ Units
        its test enable on ``scan_en``)
      -
 
-The total is about 50,000 cells, of which about 13,500 are flip-flops. The
-top, ``aldhibah_rtr``, instantiates one ``rtr_reset_sync`` for each clock and
+The unit estimates add up to about 50,000 cells at 8 groups, against 70,497
+synthesized (Sizing). The top, ``aldhibah_rtr``, instantiates one ``rtr_reset_sync`` for each clock and
 hands the synchronized resets to the units, which use them as synchronous
 resets. Payload, SRAM, read-data and next-pointer registers have no reset.
 
