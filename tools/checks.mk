@@ -134,4 +134,4 @@ path-report: $(REVIEW_ODB)
 	PATHS_ODB=$(REVIEW_ODB) PATHS_SDC=constraints/func.sdc PATHS_SPEF=$(REVIEW_SPEF) PATHS_LIBS="$(SYNTH_LIBS)" \
 	    $(LAYPNR) -exit -no_init -threads 4 tools/path_report.tcl > $(REVIEW_DIR)/paths_ss.txt 2>&1 \
 	    || { tail -n 20 $(REVIEW_DIR)/paths_ss.txt; exit 1; }
-	grep -E '^paths:|slack \(|^net ' -A0 $(REVIEW_DIR)/paths_ss.txt
+	grep -E -A11 '^paths: [0-9]+ routed' $(REVIEW_DIR)/paths_ss.txt

@@ -45,11 +45,17 @@ foreach net [$block getNets] {
   set xs [lsort -real $xs]
   set ys [lsort -real $ys]
   set extent [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-  lappend rows [list [$net getName] [expr {[$wire getLength] / double($dbu)}] $extent [llength [$net getITerms]]]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  lappend rows [list [$net getName] [expr {[$wire getLength] / double($dbu)}] $extent [llength [$net getITerms]] $driver]
 }
 puts "paths: [llength $rows] routed nets touch the crossbar"
-puts [format "%-60s %10s %10s %6s %6s" net routed_um extent_um ratio pins]
+puts [format "%-12s %10s %10s %6s %5s  %s" net routed_um extent_um ratio pins driver]
 foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 9] {
-  lassign $row name length extent pins
-  puts [format "%-60s %10.1f %10.1f %6.2f %6d" $name $length $extent [expr {$extent > 0 ? $length / $extent : 0}] $pins]
+  lassign $row name length extent pins driver
+  puts [format "%-12s %10.1f %10.1f %6.2f %5d  %s" $name $length $extent [expr {$extent > 0 ? $length / $extent : 0}] $pins $driver]
 }
