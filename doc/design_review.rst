@@ -176,3 +176,47 @@ and says so.
        cycles.
      - ``+test=core_reset`` (a core reset in mid-access, low for six
        ``clk_csr`` cycles)
+
+.. list-table:: Review of A0 at hand-off
+   :header-rows: 1
+   :widths: 36 9 30 25
+
+   * - case
+     - severity
+     - fix
+     - covering test or run
+   * - The outline was given as a plan figure with no bound, so a later
+       change to the core could pass sign-off unnoticed.
+     - low
+     - The locked limits bound ``die_area_um2`` between 24,600 and 25,000 um2
+       as a goal.
+     - the goals check of ``runs/r06_recorded_signoff_head.rst``
+       (24,810.5 um2)
+   * - The layout at the head had no recorded run. Its setup slack at SS
+       lay 1.6 ps outside the record's band.
+     - medium
+     - A whole run with ``--record`` from a clean checkout of the head.
+     - ``runs/r06_recorded_signoff_head.rst``
+   * - The run records gave slack figures only, from which a hand-off cannot
+       be judged.
+     - medium
+     - The record gives the worst setup and hold paths of each mode, the
+       transition and capacitance margins, the slack of the allocation loop
+       and of the crossbar, and the longest crossbar net against its pins'
+       extent (``make path-report``).
+     - ``runs/r06_recorded_signoff_head.rst``
+   * - ``make measure`` reads 77 ps of ``clk_core`` skew against the tree's
+       30 ps goal, and A0 carries 3,950 hold buffers at the head.
+     - medium
+     - The sink table and the hold chains (``make clock-review``) show the
+       registers within 19.3 ps, the 77 ps as the planned offset of the SRAM
+       gates' clock pins, and the hold buffers at SRAM inputs, cell and credit
+       inputs and scan links. Three changes to the SRAM clock branch were laid
+       out, and none lowered skew and hold buffers together, so the tree
+       stands.
+     - ``runs/r06_recorded_signoff_head.rst``, section on clock skew
+   * - The specification gave about 50,000 cells and 1,400 cells a group,
+       against 63,529 cells synthesized at 6 groups.
+     - low
+     - Sizing gives the measured count as the planned size, with its cause.
+     - the size check of sign-off (``synth_cells`` 63,529)

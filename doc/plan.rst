@@ -340,7 +340,9 @@ for the port registers and for rows with taps. The inner column holds ports 1
 and 3 (6 and 8) and stands 16.2 um beyond the outer one. Each SRAM is centred
 on its band, rounded to whole rows, except the end ones. A centred end SRAM
 would cross the core edge, so the SRAMs of ports 0 and 5 are flush with the
-north core edge and those of ports 4 and 9 with the south core edge.
+north core edge and those of ports 4 and 9 with the south core edge. Every SRAM
+is snapped to the M4 track grid of its pins, so a flush SRAM may stand up to
+one M4 pitch (48 nm) inside the edge.
 
 The two columns of a side overlap in height by about 3 to 6 um, so the outer
 column's pin edge faces the inner column. No pin edge may face another macro
@@ -384,8 +386,11 @@ Clocking
 
 ``clk_core`` enters at the south pin near the centre and is balanced on one
 tree to every flip-flop and to the clock pins of the 20 SRAM clocks. Each SRAM
-clock pin (25 fF) is driven by its clock gate through one leaf buffer beside
-the pin, and the gate is a sink of the register tree like any flip-flop. The
+clock pin (25 fF) is driven by its clock gate (``ICGx3_ASAP7_75t_L``) through
+one ``BUFx12f_ASAP7_75t_L`` leaf buffer beside the pin. The gate takes its
+clock one level above the register leaves, so that gate and leaf buffer stand
+in for the leaf level, and its clock pin therefore arrives about 50 ps before
+the registers'. The
 tree builder's separate macro tree is not used, because it would clock the
 SRAMs apart from the registers that feed them and take their data, at the cost
 of both setup and hold. Clock wires are estimated with M5's resistance (19 ohm an
@@ -462,8 +467,8 @@ Static drop is held within 3% per rail at SS, 0.03 x 0.63 V = 18.9 mV, with
 
 Each SRAM's straps are sized for 7.5 mW, its 7.1 mW rounded up, which is
 11.9 mA a rail at 0.63 V. That is about 30 W/mm2 over the SRAM's footprint, the
-densest load in the tile, so two M5 straps a rail cross all of its supply
-stripes and none carries more than 6 mA. The clock gates in ``rtr_sram_2p``
+densest load in the tile, so four M5 straps a rail cross all of its supply
+stripes and none carries more than 3 mA. The clock gates in ``rtr_sram_2p``
 stop the clocks of idle SRAMs, so the figure holds only while an SRAM reads and
 writes every cycle.
 
@@ -486,9 +491,9 @@ fed over a 16 um pad) gives these drops:
    * - 30%
      - 3.2 mV
 
-The mesh therefore gives each rail about a fifth of each layer, which holds its
-share near 5 mV and leaves about 14 mV for the straps, the rails and the SRAM
-straps below it. These figures rest on the planning estimate of the power and
+The mesh gives each rail 30% of each layer (1.6 um straps every 5.4 um), which
+holds its share near 3 mV and leaves about 15 mV for the straps, the rails and
+the SRAM straps below it. These figures rest on the planning estimate of the power and
 are checked by the drop analysis of the first full pass.
 
 
