@@ -5,13 +5,15 @@ CONFIG := signoff/$(TOP).toml
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all ci check-design check-function placed-netlist-eqcheck signoff doc-picture clean
+.PHONY: all ci check-design check-function placed-netlist-eqcheck signoff doc-picture doc-pins clean supply-check supply-check-broken
 
 all: place
 
 -include tools/synth.mk
 -include tools/layout.mk
 -include tools/checks.mk
+-include tools/eco.mk
+-include tools/views.mk
 -include model/model.mk
 
 # function checks of the sign-off command on the RTL and bench
@@ -21,10 +23,36 @@ check-design:
 clean:
 	rm -rf $(BUILD)/*
 
-# the whole sign-off from a clean build, then the project's own checks of the final database
+# release: A0 and B0 rebuilt to GDS, the ECO included, both whole sign-offs and the project's own checks;
+# every step runs, and the summary line counts them. SIGNOFF_FLAGS=--release for a release run
+CONFIG_B0 := signoff/$(TOP)_b0.toml
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := signoff-a0 signoff-b0 layout-check checks eco-measure supply-check supply-check-broken \
+    views-a0 views-b0 m7-check-a0 m7-check-b0 m7-check-broken
+
+.PHONY: signoff-a0 signoff-b0
+
+signoff-a0:
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
+
+signoff-b0:
+	signoff run $(CONFIG_B0) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/b0
+
 signoff: final
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
-	$(MAKE) --no-print-directory layout-check checks
+	$(MAKE) --no-print-directory eco
+	@passed=0; failed=0; missed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# the integration notes' pin table, from the routed DEF
+doc-pins: $(FINAL_DEF)
+	python3 scripts/pin_table.py $< --title "Signal pins of A0 and B0 (positions from the die's south-west corner)" > doc/pins.rst
 
 # the README's picture: the final layout picture scaled down
 doc-picture: $(FINAL_PICTURE)
@@ -50,3 +78,15 @@ ci:
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# B0 keeps A0's supply wiring: every special-net segment and via of A0's DEF is in B0's, and nothing else;
+# the frozen table of sign-off covers only the layers that carry no signal wires
+supply-check:
+	python3 scripts/compare_supply.py $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
+
+# the comparison must fail on a B0 DEF with one strap moved
+supply-check-broken:
+	mkdir -p $(CHECKS_DIR)
+	sed '0,/\(NEW M5 [0-9]* + SHAPE STRIPE ( \)\([0-9]*\)/s//\1999\2/' $(ECO_RESULTS)/6_final.def > $(CHECKS_DIR)/supply_broken.def
+	! python3 scripts/compare_supply.py $(FLOW_RESULTS)/6_final.def $(CHECKS_DIR)/supply_broken.def > $(CHECKS_DIR)/supply_broken.txt
+	grep -x 'FAIL VDD: 1 segments lost, 1 added, 0 via definitions changed' $(CHECKS_DIR)/supply_broken.txt
