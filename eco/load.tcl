@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # modes and corners
 # func takes the corners of the libraries, and shift gets a scene for each of them
