@@ -8,8 +8,7 @@ specification or the reason for none, and the run that covers it. Bench runs
 are named by their plusargs, and the model-checking runs are those of
 ``make model``. Every bench run, model-checking run and reference-model test
 named below passes at commit ``90cc008``, and the layout rows are covered by
-the placement, routing and sign-off runs of ``runs/``. One row is still open
-and says so.
+the placement, routing and sign-off runs of ``runs/``.
 
 .. list-table:: Plan review
    :header-rows: 1
@@ -154,9 +153,9 @@ and says so.
      - medium
      - The reserved tracks are obstructions only while the tile is routed,
        and the abstract blocks only the M7 shapes that the tile uses.
-     - open: the hand-off views are not built yet, and no check of the
-       abstract's M7 obstructions exists. The tile's own routing keeps a third
-       of the M7 tracks free (``make measure``).
+     - ``make m7-check-a0`` and ``make m7-check-b0`` (a wire on each of the
+       992 reserved tracks over a test top with the abstract), and
+       ``make m7-check-broken``, which must fail
    * - The ports took transfers from the third edge after the release. In
        silicon the release can reach the synchronizer a period late and its
        first stage can resolve late, so a cell at edge 3 or 4 is lost with
@@ -220,3 +219,27 @@ and says so.
      - low
      - Sizing gives the measured count as the planned size, with its cause.
      - the size check of sign-off (``synth_cells`` 63,529)
+   * - The first check of the abstract found one M7 wire of A0 on a reserved
+       track, a read-data jog of the SRAM of port 9 in the margin below the
+       core. The reservation covered only the core's height.
+     - medium
+     - The reservation runs over the die's full height.
+     - ``make m7-check-a0`` (0 of 992 tracks blocked), and the whole sign-off
+       of ``runs/r06_recorded_signoff_head.rst`` on the layout routed again
+   * - Hold repair with the flow's margin at every end padded ends that met
+       B0's doubled uncertainty already, with 1,316 buffers and 1,424 resized
+       cells against B0's allowance of 2,000.
+     - high
+     - The ECO pads only the ends that miss the margin.
+     - ``runs/r07_b0_eco.rst``
+   * - The ECO's session left the platform's barred cells free, and its
+       transition repair took 36 ``HB1xp67`` delay cells.
+     - low
+     - The ECO applies the platform's list of barred cells.
+     - ``runs/r07_b0_eco.rst`` (no such cell in B0's netlist)
+   * - Sign-off's frozen layers can hold only V7 to M9 of the grid, since M1
+       to M7 also carry signal wires that the ECO reroutes.
+     - medium
+     - A comparison of A0's and B0's supply wiring, segment by segment.
+     - ``make supply-check``, and ``make supply-check-broken``, which must
+       fail on a moved strap
