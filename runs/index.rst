@@ -69,4 +69,15 @@ Area is standard-cell area without the SRAMs (2,341 um2 for the ten).
      - 10,720
      - ``r05_recorded_signoff.rst``
 
-``signoff.csv`` holds the figures that run 05 recorded.
+   * - 06
+     - ``458298e``
+     - whole sign-off with ``--record`` at the head, SIGNOFF PASS
+     - +198.1
+     - 0
+     - +8.0
+     - 0
+     - 0 (deck)
+     - 10,740
+     - ``r06_recorded_signoff_head.rst``
+
+``signoff.csv`` holds the figures that run 06 recorded for A0.
