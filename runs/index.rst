@@ -80,4 +80,16 @@ Area is standard-cell area without the SRAMs (2,341 um2 for the ten).
      - 10,740
      - ``r06_recorded_signoff_head.rst``
 
-``signoff.csv`` holds the figures that run 06 recorded for A0.
+   * - 07
+     - ``6bab016``
+     - B0 ECO and its whole sign-off with ``--record``, SIGNOFF PASS
+     - +198.0
+     - 0
+     - +4.7 (10 ps uncertainty)
+     - 0
+     - 0 (deck)
+     - 10,745
+     - ``r07_b0_eco.rst``
+
+``signoff.csv`` holds the figures that run 06 recorded for A0
+(``aldhibah_rtr``) and run 07 for B0 (``aldhibah_rtr_b0``).
