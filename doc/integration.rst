@@ -19,9 +19,72 @@ Clocks
 synchronous. The output delay of one tile and the input delay of its
 neighbour, as the constraints give them, leave 176.5 ps of the period for the
 wire between the pins and for the difference in clock arrival between the two
-tiles' port registers. The level above balances ``clk_core`` to the tiles with the
-insertion delay that the tile's timing views give. ``clk_csr`` comes from the
+tiles' port registers. The level above balances ``clk_core`` to the tiles with
+the insertion delay that the tile's timing views give, which is the mean
+arrival at the tile's registers:
+
+.. list-table:: Mean clock arrival at the registers, from the clock pin
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 222.3 ps
+     - 164.6 ps
+     - 132.5 ps
+   * - ``clk_csr``
+     - 76.6 ps
+     - 54.7 ps
+     - 42.2 ps
+
+The figures are those of A0's sign-off (``runs/r06_recorded_signoff_head.rst``),
+and B0 keeps A0's tree. The port registers lie within 6.1 ps of the mean. ``clk_csr`` comes from the
 register bus and is asynchronous to ``clk_core``.
+
+
+Port budgets
+------------
+
+The budgets are the share of each period that the tile leaves to the outside,
+counted from the mean clock arrival at the tile's registers. Each input is
+taken as driven by a ``BUFx4_ASAP7_75t_L`` and each port as loaded with
+10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max and min
+     - output delay, max and min
+   * - ``cell_in_*``, ``credit_in_*``
+     - ``clk_core``
+     - 530 ps, 0 ps
+     -
+   * - ``cell_out_*``, ``credit_out_*``
+     - ``clk_core``
+     -
+     - 470 ps, 0 ps
+   * - ``csr_*``
+     - ``clk_csr``
+     - 4 ns, 0 ns
+     - 4 ns, 0 ns
+   * - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]`` (mode ``func``)
+     - ``clk_core``
+     - 353 ps, 0 ps
+     - 353 ps, 0 ps
+   * - ``scan_in[7]``, ``scan_out[7]`` (mode ``func``)
+     - ``clk_csr``
+     - 2.4 ns, 0 ns
+     - 2.4 ns, 0 ns
+   * - ``rst_core_n``, ``rst_csr_n``
+     - none
+     - at most 1176.5 ps to the reset synchronizers
+     -
+
+In mode ``shift`` every port has 30% of the 10 ns shift period.
 
 
 Resets
@@ -42,40 +105,102 @@ M7 buses over the tile
 ----------------------
 
 A third of the M7 tracks over the core is kept for the buses of the level
-above: groups of 8 adjacent tracks in every 24, counted from the first M7 track
-inside the core. M7 runs north to south, so these are the tracks for buses
-that cross the tile in that direction. The tile's origin must be placed so that
+above: 992 tracks in 124 groups of 8 adjacent tracks in every 24, counted from
+the first M7 track inside the core. M7 runs north to south at a pitch of
+0.064 um, so these are the tracks for buses that cross the tile in that
+direction. The tracks of the first group lie at x = 1.360 um to 1.808 um
+from the die's south-west corner, each group is 1.536 um after the one before,
+and the tracks of the last lie at 190.288 um to 190.736 um. The reserved tracks are free over the
+die's full height, margins included. The tile's origin must be placed so that
 its M7 tracks lie on those of the level above.
 
 The tile's LEF abstract lists as M7 obstructions only the M7 shapes that the
 tile uses, its own signal wires and the supply straps between M6 and M8, none
 of which lies on a reserved track. The reserved tracks are therefore open
-to the level above, which must still keep off the listed shapes.
+to the level above, which must still keep off the listed shapes. The build
+checks this for each revision with a test top that holds the abstract and has
+a wire on every reserved track (``make m7-check-a0``, ``make m7-check-b0``).
+
+
+Pins
+----
+
+Ports 0 to 4 are on the west edge and ports 5 to 9 on the east edge, in port
+order from north to south. The register port, clocks, resets and scan are on
+the south edge. The pins are the same in A0 and B0.
+
+.. include:: pins.rst
 
 
 Power
 -----
 
-The tile's supply pins are its M8 and M9 mesh. The level above feeds the mesh
-from bumps 50 um apart for each rail, with the VDD and VSS grids offset by half
-a pitch in both directions. The mesh's drop grows with the square of the pitch,
-and the plan's sheet model gives about 2.4 mV at 40 um, 4.8 mV at 50 um and
-8.2 mV at 60 um for a rail that has a fifth of M8 and M9. At 50 um the mesh
-takes about a quarter of the tile's budget of 3%, which leaves the straps, rails and
-SRAM straps below it enough. A coarser pitch would give most of the budget to
-the mesh, and a finer one gains little. The tile's own drop check feeds each
-rail at these points, with VDD bumps at (25 + 50m, 25 + 50n) um and VSS bumps
-at (50m, 50n) um from the core's south-west corner, each taken as the points
-of its rail's M9 straps under a 16 um pad.
+The tile's supply pins are the M9 straps of its mesh, 1.6 um wide every 5.4 um
+for each rail, with the M8 straps below them; the abstract shows M8 as
+obstructions. The level above feeds the mesh from bumps 50 um apart for each
+rail, with the VDD and VSS grids offset by half a pitch in both directions.
+The tile's own drop check feeds each rail at these points, with VDD bumps at
+(25 + 50m, 25 + 50n) um and VSS bumps at (50m, 50n) um from the core's
+south-west corner, each taken as the points of its rail's M9 straps under a
+16 um pad. The mesh's drop grows with the square of the pitch, so a coarser
+pitch would give most of the tile's budget to the mesh, and a finer one gains
+little.
 
-The tile's 3% is its own share. The drop from the package to the bumps belongs
-to the level above, and the two add.
+The tile takes 3% of the supply (18.9 mV at 0.63 V) as its own share. On the
+workload its static drop from the bumps is 2.07% (13.1 mV) in A0 and 2.08% in
+B0, an estimate, since it rests on the SRAM's typical-only view and the
+specification's 2.5 mW for each SRAM. The drop from the package to the bumps
+belongs to the level above, and the two add.
+
+The tile draws about 66 mW on the workload of ten cells a cycle at 850 MHz,
+of which about 46 mW is in the SRAMs (sign-off power at SS, an estimate on the
+same grounds).
 
 
 Hand-off views
 --------------
 
-The build makes, for each revision (A0 and B0), the GDS, the LEF abstract
-described above, a Liberty view for each corner written in a session of its
-own, the netlist, the SPEF and the SDC of each mode. None of them has been
-built yet.
+``make views-a0`` and ``make views-b0`` build the views of each revision under
+``build/views/a0`` and ``build/views/b0``. They are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - ``aldhibah_rtr.gds``
+     - the routed layout, as streamed by the flow
+   * - ``aldhibah_rtr.lef``
+     - the abstract: the outline, the signal pins on M4, M5 and M6, the supply
+       pins on M9, whole-layer obstructions on M1 to M6, the tile's own M7
+       shapes, and its M8 straps
+   * - ``aldhibah_rtr_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - a timing model of mode ``func`` at each corner, written in a session of
+       its own from the constraints without their driving cells, with the
+       clock insertion in every clock-to-output arc
+   * - ``aldhibah_rtr.v``, ``aldhibah_rtr_physical.v``
+     - the netlist without, and with, fill, tap and decap cells
+   * - ``aldhibah_rtr_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - the parasitics at each corner; ASAP7 has one set of extraction rules,
+       so the three are alike
+   * - ``aldhibah_rtr_func.sdc``, ``aldhibah_rtr_shift.sdc``
+     - the constraints of each mode, as the database resolves them
+
+Each model is compared with the routed database's own timing at one port pair
+(setup and hold of ``cell_in_data[0]``, clock to output of
+``cell_out_data[0]``). For A0 the largest difference was 0.37 ps (clock to
+output at SS), and setup and hold agree within 0.01 ps. The models leave out
+the crossings' ``set_max_delay`` paths, which end inside the tile, and carry
+the 5% derates in their checks but not in their clock-to-output arcs, so the
+level above applies its own derates to those.
+
+
+Revision B0
+-----------
+
+B0 is a timing ECO on A0's routed database. Its pins, outline, clock tree,
+supply grid and logic are those of A0, so the pin table, the reserved tracks,
+the supply feed points and the clock insertion above hold for both. It adds
+60 cells and resizes 27 to meet a maximum transition of 100 ps
+on every net and hold with 10 ps of uncertainty, and its views replace A0's
+one for one.

@@ -7,8 +7,9 @@ own 64x64 two-port SRAM, and links them onto one queue per destination group.
 A request, grant and accept allocator picks one queue at each input and one
 input at each output every cycle, and a 10x10 crossbar carries the cells to
 the output ports. The tile is built in ASAP7 at a core clock of 850 MHz, with
-a 125 MHz register port, as one flat block of about 74,000 placed cells and
-ten SRAMs. `NUM_GROUPS` is 6 (see `doc/plan.rst`, Sizing).
+a 125 MHz register port, as one flat block of 63,529 synthesized cells
+(74,420 placed) and ten SRAMs. `NUM_GROUPS` is 6 (see `doc/plan.rst`,
+Sizing). Revision B0 is a hold and transition ECO of A0's routed database.
 
 ![Routed layout of revision A0](doc/images/aldhibah_rtr_a0.png)
 
@@ -19,63 +20,65 @@ by `make final doc-picture`.
 
 ## Targets and results
 
-Revision A0 at commit `90cc008` is signed off: a whole `signoff run --record`
-on a clean rebuild of that commit ended in SIGNOFF PASS (28 checks passed,
-`runs/r05_recorded_signoff.rst`, figures in `runs/signoff.csv`). Its final
-DEF is byte-identical to that of the first whole run (`runs/r04_first_signoff.rst`),
-whose figures it repeats. The project's own measures come from `make measure`
-on the same rebuild.
+Revision A0 is signed off at commit `458298e`: a whole `signoff run --record`
+on a clean checkout of that commit ended in SIGNOFF PASS (28 checks passed,
+`runs/r06_recorded_signoff_head.rst`, figures in `runs/signoff.csv`).
+Revision B0, the hold and transition ECO on A0's routed database, is signed
+off at commit `6bab016` by a whole run of its own configuration
+(`signoff/aldhibah_rtr_b0.toml`) with `--record` on a clean checkout
+(SIGNOFF PASS, 29 checks passed, `runs/r07_b0_eco.rst`). No commit after
+`458298e` changes A0's layout, and commits after `6bab016` change documents
+and run records only. The project's own measures come from `make measure` and
+`make eco-measure` on the same layouts. Release 1.0, one `make signoff` run of
+both revisions with `--release` from a fresh clone, has not been made yet, so
+neither revision is released.
 
-The layout at the head of main differs from the signed-off one by commit
-`a9e15be` (the scan-enable tree takes at most 8 loads above its leaves, which
-takes its worst net from 149 ps to 112 ps). A whole sign-off run on that
-layout passed every check but `record`: setup slack at SS rose from 173.3 to
-198.3 ps, 1.6 ps past the record's 2% band, and hold at FF is +8.0 ps. That
-item stands in `signoff/pending` until a run with `--record` is made at the
-head, so the head is SIGNOFF OPEN and the signed-off layout is that of
-`90cc008`.
-
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock, setup at SS | 850 MHz (1,176.5 ps), 35 ps uncertainty, 5% OCV | +173.3 ps worst slack (`func`), +307.2 ps (`shift`) | sign-off slack, both modes, SS/TT/FF |
-| hold at SS and FF | 5 ps uncertainty | +24.9 ps at SS, +7.2 ps at FF | sign-off slack |
-| register-port clock, scan shift | 8 ns; 10 ns in `shift` | met | sign-off slack |
-| port budgets | 530 ps in, 470 ps out; register port 4 ns | met (sdc 23 of 23) | sign-off sdc, slack |
-| max transition | 100 ps clock, 150 ps data | met (electrical 13 of 13) | sign-off electrical |
-| clock tree | 60 ps clock-pin slew at TT; port registers near the mean arrival | 47.8 ps slew; port skew 7.9 ps; insertion 223 ps at SS | sign-off clocks |
-| clock insertion and skew | under 300 ps insertion | `clk_core` 160 to 210 ps, skew 77 ps; `clk_csr` 44 to 52 ps | `make measure` |
-| SLVT share | at most 28% of cells | 1.01% | `make measure` |
-| outline | 3:2 at 46% starting utilization | 189.54 x 126.36 um core (1.500), 46.12% at the floorplan, 55.05% final | `make layout-check`, `make measure` |
-| pins | ports 0-4 west, 5-9 east in port order; register port, clocks and scan south | met | `make layout-check` |
-| routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | M7 56.55% free | sign-off routing, `make measure` |
-| static IR drop | 3% a rail (18.9 mV), 2.5 mW per SRAM | 2.08% (13.1 mV), estimate | sign-off ir |
-| DRC, LVS | no class beyond a stock block's | met | sign-off drc, lvs |
-| throughput | 544 Gb/s | 544.0 Gb/s | bench, `+test=workload` |
-| idle latency | at most 8 cycles | 6 cycles | bench, `+test=latency` |
-| cells | about 50,000 planned | 63,529 synthesized, 74,166 placed and routed | sign-off size, flow report |
-| power | | 66.3 mW on the workload, 45.7 mW of it in the SRAMs (estimate) | sign-off power |
-| hold buffers (B0 limit) | under 8% of cell area after the ECO | 3,943 cells, 3.18% in A0 | `make measure` |
+| target | specification | A0 | B0 | source |
+|---|---|---|---|---|
+| core clock, setup at SS | 850 MHz (1,176.5 ps), 35 ps uncertainty, 5% OCV | +198.1 ps (`func`), +328.7 ps (`shift`) | +198.0 ps (`func`), +328.7 ps (`shift`) | sign-off slack, both modes, SS/TT/FF |
+| hold at SS, TT and FF | 5 ps uncertainty in A0, 10 ps in B0 | +20.8, +14.3, +8.0 ps | +18.7, +10.4, +4.7 ps | sign-off slack |
+| max transition | 100 ps on clocks; on data 150 ps in A0, 100 ps in B0 | met, worst data pin 111.0 ps at SS | met, worst data pin 93.9 ps at SS | sign-off electrical |
+| port budgets | 530 ps in, 470 ps out; register port 4 ns | met (sdc 23 of 23) | met (sdc 23 of 23) | sign-off sdc, slack |
+| clock tree | 60 ps clock-pin slew at TT; port registers near the mean arrival | 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps; 222 ps mean arrival at SS | same tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | sign-off clocks |
+| clock insertion | under 300 ps | `clk_core` 158 to 212 ps | same tree | `make measure` |
+| SLVT share | at most 28% of cells | 1.54% | 1.55% | `make measure` |
+| outline | 24,600 to 25,000 um2, 3:2 at 46% starting utilization | 24,810.5 um2; core 189.54 x 126.36 um; 46.12% at the floorplan, 55.13% final | frozen | sign-off goals, `make measure` |
+| pins | ports 0-4 west, 5-9 east in port order; register port, clocks and scan south | met | frozen | `make layout-check`, sign-off frozen |
+| routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | 55.20% of M7 free, reserved tracks open in the abstract | 55.91% free, open | sign-off routing, `make measure`, `make m7-check-a0`/`-b0` |
+| static IR drop | 3% a rail (18.9 mV), 2.5 mW per SRAM | 2.07% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | sign-off ir |
+| DRC, LVS | no class beyond a stock block's | met | met | sign-off drc, lvs |
+| throughput | 544 Gb/s | 544.0 Gb/s | same RTL | bench, `+test=workload` |
+| idle latency | at most 8 cycles | 6 cycles | same RTL | bench, `+test=latency` |
+| cells | 63,529 planned at 6 groups (`doc/plan.rst`, Sizing) | 63,529 synthesized, 74,420 placed | 74,480 placed | sign-off size, placement |
+| power | | 66.3 mW on the workload, 45.7 mW of it in the SRAMs (estimate) | 66.3 mW (estimate) | sign-off power |
+| hold buffers | under 8% of cell area after the ECO | 3,950 cells, 3.16% | 3,962 cells, 3.17% | `make measure`, `make eco-measure` |
+| ECO size | at most 2,000 added or resized, 500 moved | | 60 added and 27 resized (87), 17 moved, 172 nets rerouted | sign-off frozen and goals |
 
 ## Status
 
 Closed: the specification and review table, model checking and the reference
 model, the RTL at full size with `NUM_GROUPS` = 6, the testbench (12 runs,
 100% line and branch coverage, all mutants of the default draw caught),
-constraints for `func` and `shift`, the layout flow from synthesis to GDS, and
-a whole sign-off run of A0 with SIGNOFF PASS. The RTL is frozen at commit
+constraints for `func` and `shift`, the layout flow from synthesis to GDS,
+A0 signed off at the head with its worst paths and clock review on record,
+the B0 ECO and its sign-off, the hand-off views of both revisions with the
+abstract's M7 check, and the integration notes. The RTL is frozen at commit
 `90cc008` (`doc/plan.rst`, RTL freeze).
 
 Open:
-- The hand-off views (LEF, Liberty, SPEF, SDC) are not built yet, and with
-  them the check that the abstract leaves the reserved M7 tracks open.
-- Revision B0, the hold-and-transition ECO, is not started.
-- The cell count is 27% above the planned 50,000 at the smallest allowed
-  `NUM_GROUPS` (`doc/plan.rst`, Sizing).
+- Release 1.0: the run of `make signoff SIGNOFF_FLAGS=--release` from a fresh
+  clone, which gives A0 and B0 side by side from one run, has not been made.
 - The equivalence job takes an unknown of the RTL as don't-care, because
   two queue-pointer reads at 6 groups can index past their arrays for group
   codes that never reach them (`tools/README.rst`).
 - Paths, power and IR drop at the SRAMs rest on the SRAM's typical-only
   abstract and are estimates.
+- The DRC deck of sign-off samples 52 of the die's 260 windows. Two more
+  draws on A0 (`signoff run ... --only drc --seed 2` and `--seed 3`) found no
+  violation either; which windows a draw takes is not printed, so the
+  coverage of the three draws together is not known.
+- The timing models leave out the crossings' `set_max_delay` paths, which end
+  inside the tile, and are written for mode `func` only.
 
 ## Building and testing
 
@@ -92,7 +95,13 @@ one line with the count of passed and failed steps.
 | `make synth` | synthesis at the slow corner into `build/synth/` |
 | `make place` | floorplan, pins, SRAMs, power grid, scan, global placement |
 | `make final` | clock trees, routing, fill, GDS and final DEF (restarts at the stage whose inputs changed) |
-| `make signoff` | every stage from synthesis to GDS, then the whole sign-off run |
+| `make eco` | revision B0: the hold and transition ECO on a copy of A0's final database, to B0's GDS |
+| `make signoff` | A0 and B0 from synthesis to GDS, both whole sign-off runs and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make views-a0`, `make views-b0` | hand-off views of a revision under `build/views/` |
+| `make m7-check-a0`, `make m7-check-b0` | the abstract leaves every reserved M7 track open (`make m7-check-broken` must fail) |
+| `make supply-check` | B0 keeps A0's supply wiring (`make supply-check-broken` must fail) |
+| `make eco-measure` | the layout measures of B0, hold-buffer share included |
+| `make clock-review`, `make path-report` | clock sinks and hold chains by class, and the worst allocator and crossbar paths, for the run records |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 | `make model-test` | the reference model's tests |
 | `make checks` | scan flush, unknown outputs after reset, layout measures, each with its failing case |
@@ -113,8 +122,9 @@ every generated file and is never committed.
 | `tests/` | test inputs written by the project (`tests/cases/`) and netlist benches (`tests/netlist/`) |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | layout configuration and hooks: floorplan, pins, SRAMs, power grid, M7 reservation, scan, clock tree, routing |
+| `eco/` | revision B0's ECO script and constraints |
 | `scripts/` | the project's own checks and reports |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes |
+| `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes with the pin table (`pins.rst`, generated by `make doc-pins`) |
 | `runs/` | run table and run records |
