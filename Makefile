@@ -24,27 +24,43 @@ clean:
 	rm -rf $(BUILD)/*
 
 # release: A0 and B0 rebuilt to GDS, the ECO included, both whole sign-offs and the project's own checks;
-# every step runs, and the summary line counts them. SIGNOFF_FLAGS=--release for a release run
+# every step runs, and the summary line counts them. SIGNOFF_FLAGS=--release for a release run.
+# A whole run spends about 80 of its 85 minutes in two single-threaded constraint audits, so the two
+# revisions run side by side at 4 threads each, with the own checks beside them
 CONFIG_B0 := signoff/$(TOP)_b0.toml
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-a0 signoff-b0 layout-check checks eco-measure supply-check supply-check-broken \
+SIGNOFF_THREADS ?= 4
+SIGNOFF_RUNS := signoff-a0 signoff-b0
+SIGNOFF_STEPS := layout-check checks eco-measure supply-check supply-check-broken \
     views-a0 views-b0 m7-check-a0 m7-check-b0 m7-check-broken
 
 .PHONY: signoff-a0 signoff-b0
 
 signoff-a0:
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 
 signoff-b0:
-	signoff run $(CONFIG_B0) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/b0
+	signoff run $(CONFIG_B0) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/b0
 
 signoff: final
 	$(MAKE) --no-print-directory eco
-	@passed=0; failed=0; missed=""; \
+	mkdir -p $(BUILD)/signoff
+	@for run in $(SIGNOFF_RUNS); do \
+	    rm -f $(BUILD)/signoff/$$run.rc; \
+	    ( $(MAKE) --no-print-directory $$run > $(BUILD)/signoff/$$run.log 2>&1; \
+	      echo $$? > $(BUILD)/signoff/$$run.rc ) & \
+	done; \
+	passed=0; failed=0; missed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	wait; \
+	for run in $(SIGNOFF_RUNS); do \
+	    echo "== $$run"; tail -n 1 $(BUILD)/signoff/$$run.log; \
+	    if [ "$$(cat $(BUILD)/signoff/$$run.rc 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); missed="$$missed $$run"; fi; \
 	done; \
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
