@@ -208,7 +208,7 @@ the placement, routing and sign-off runs of ``runs/``.
        30 ps goal, and A0 carries 3,950 hold buffers at the head.
      - medium
      - The sink table and the hold chains (``make clock-review``) show the
-       registers within 19.3 ps, the 77 ps as the planned offset of the SRAM
+       registers within 19.1 ps, the 77 ps as the planned offset of the SRAM
        gates' clock pins, and the hold buffers at SRAM inputs, cell and credit
        inputs and scan links. Three changes to the SRAM clock branch were laid
        out, and none lowered skew and hold buffers together, so the tree

@@ -134,8 +134,8 @@ Clock skew and hold buffers
 
 ``make measure`` gives ``clk_core`` a skew of 77 ps at SS. That figure is the
 timer's worst setup skew less the uncertainty, and it is found between a
-register of the allocator (``u_alloc.dequeue_valid[1]``, 200.8 ps) and the
-clock pin of an SRAM read gate (120.5 ps). The twenty SRAM clock gates take
+register of the allocator (``u_alloc.dequeue_valid[1]``, 201.0 ps) and the
+clock pin of an SRAM read gate (120.7 ps). The twenty SRAM clock gates take
 their clock one level up the register tree on purpose, because gate and leaf
 buffer together stand in for the leaf level. Their enable paths have at least
 581 ps of setup slack. ``make clock-review`` lists every sink of the routed
@@ -143,14 +143,14 @@ tree by class (the arrivals include the port's driving cell from the flow's
 SDC and the late derate, so they read about 70 ps above ``make measure``)::
 
    sinks             count   min ps  mean ps   max ps  to register mean
-   gate                 20    182.8    187.0    192.4             -53.4
-   csr_register        903    229.2    239.6    246.3              -0.8
-   register          11562    229.9    240.3    248.5              -0.1
-   port_register      1480    236.3    241.7    248.3              +1.4
-   sram                 20    245.6    250.3    255.7              +9.9
-   register spread 19.3 ps, span over all sinks 72.9 ps
+   gate                 20    183.0    187.1    192.6             -53.4
+   csr_register        903    229.5    239.6    246.5              -0.8
+   register          11562    230.2    240.4    248.6              -0.1
+   port_register      1480    236.5    241.9    248.2              +1.4
+   sram                 20    245.8    250.4    255.5              +9.9
+   register spread 19.1 ps, span over all sinks 72.5 ps
 
-The registers lie within 19.3 ps of each other, inside the tree's 30 ps goal.
+The registers lie within 19.1 ps of each other, inside the tree's 30 ps goal.
 The early sinks are the twenty gate clock pins, by design, and the late ones
 are the twenty SRAM clock pins, 10 ps after the registers' mean. The port
 registers and the register port's crossing registers sit at the mean. Skew is
@@ -226,8 +226,10 @@ to 30.0 ps, the whole of the tree's goal, and the cell and credit inputs take
 18.5 ps, but its delay brings the SRAMs back near the mean and setup loses
 12 ps. None of the three lowers skew and hold buffers together without a cost,
 so A0 keeps its tree and the 77 ps stands: it is the planned offset of the
-gate clock pins, and the registers are within 19.3 ps. Sign-off's own clocks
+gate clock pins, and the registers are within 19.1 ps. Sign-off's own clocks
 check reads 16.1 ps of skew at the registers and 6.1 ps at the port registers.
-The three branches were laid out on working copies of commit ``e5704ef`` with
-the change to ``flow/post_cts.tcl`` that the table names, and none was
-committed.
+The three branches were laid out on working copies of commit ``e5704ef``,
+before the M7 reservation reached the margins, with the change to
+``flow/post_cts.tcl`` that the table names, and none was committed. Their
+baseline in the first row is that layout, whose sink table read 19.3 ps of
+spread and 72.9 ps of span; the tables above are of the recorded layout.

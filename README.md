@@ -44,7 +44,7 @@ neither revision is released.
 | SLVT share | at most 28% of cells | 1.54% | 1.55% | `make measure` |
 | outline | 24,600 to 25,000 um2, 3:2 at 46% starting utilization | 24,810.5 um2; core 189.54 x 126.36 um; 46.12% at the floorplan, 55.13% final | frozen | sign-off goals, `make measure` |
 | pins | ports 0-4 west, 5-9 east in port order; register port, clocks and scan south | met | frozen | `make layout-check`, sign-off frozen |
-| routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | 55.20% of M7 free, reserved tracks open in the abstract | 55.91% free, open | sign-off routing, `make measure`, `make m7-check-a0`/`-b0` |
+| routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | 55.94% of M7 free, reserved tracks open in the abstract | 55.91% free, open | sign-off routing, `make measure`, `make m7-check-a0`/`-b0` |
 | static IR drop | 3% a rail (18.9 mV), 2.5 mW per SRAM | 2.07% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | sign-off ir |
 | DRC, LVS | no class beyond a stock block's | met | met | sign-off drc, lvs |
 | throughput | 544 Gb/s | 544.0 Gb/s | same RTL | bench, `+test=workload` |
