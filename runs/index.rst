@@ -91,5 +91,17 @@ Area is standard-cell area without the SRAMs (2,341 um2 for the ten).
      - 10,745
      - ``r07_b0_eco.rst``
 
+   * - 08
+     - ``d6109d6``
+     - release 1.0: ``make signoff`` with ``--release`` on a fresh clone, A0
+       and B0 SIGNOFF PASS, 12 of 12 steps
+     - +198.1 (A0), +198.0 (B0)
+     - 0
+     - +8.0 (A0), +4.7 (B0)
+     - 0
+     - 0 (deck)
+     - 10,740 and 10,745
+     - ``r08_release.rst``
+
 ``signoff.csv`` holds the figures that run 06 recorded for A0
 (``aldhibah_rtr``) and run 07 for B0 (``aldhibah_rtr_b0``).

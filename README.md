@@ -20,18 +20,18 @@ by `make final doc-picture`.
 
 ## Targets and results
 
-Revision A0 is signed off at commit `458298e`: a whole `signoff run --record`
-on a clean checkout of that commit ended in SIGNOFF PASS (28 checks passed,
-`runs/r06_recorded_signoff_head.rst`, figures in `runs/signoff.csv`).
-Revision B0, the hold and transition ECO on A0's routed database, is signed
-off at commit `6bab016` by a whole run of its own configuration
-(`signoff/aldhibah_rtr_b0.toml`) with `--record` on a clean checkout
-(SIGNOFF PASS, 29 checks passed, `runs/r07_b0_eco.rst`). No commit after
-`458298e` changes A0's layout, and commits after `6bab016` change documents
-and run records only. The project's own measures come from `make measure` and
-`make eco-measure` on the same layouts. Release 1.0, one `make signoff` run of
-both revisions with `--release` from a fresh clone, has not been made yet, so
-neither revision is released.
+This is release 1.0 of revisions A0 and B0. One run of
+`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit `d6109d6`
+rebuilt both from the RTL to GDS, the ECO included, and ended with both whole
+sign-offs in SIGNOFF PASS under the release bars (A0: 29 checks passed, B0: 30,
+each with its record compared) and the project's own ten check steps passed
+(12 of 12 steps), in 96 minutes
+(`runs/r08_release.rst`). Its final DEFs are byte-identical to those of the
+recorded runs of A0 at `458298e` (`runs/r06_recorded_signoff_head.rst`) and of
+B0 at `6bab016` (`runs/r07_b0_eco.rst`), whose figures the table gives and
+`runs/signoff.csv` holds. B0 is the hold and transition ECO on A0's routed
+database. Commits after `d6109d6` change documents and run records only.
+No item stands in a pending list, so nothing is open in either configuration.
 
 | target | specification | A0 | B0 | source |
 |---|---|---|---|---|
@@ -62,12 +62,10 @@ model, the RTL at full size with `NUM_GROUPS` = 6, the testbench (12 runs,
 constraints for `func` and `shift`, the layout flow from synthesis to GDS,
 A0 signed off at the head with its worst paths and clock review on record,
 the B0 ECO and its sign-off, the hand-off views of both revisions with the
-abstract's M7 check, and the integration notes. The RTL is frozen at commit
-`90cc008` (`doc/plan.rst`, RTL freeze).
+abstract's M7 check, the integration notes, and release 1.0 of both. The RTL
+is frozen at commit `90cc008` (`doc/plan.rst`, RTL freeze).
 
-Open:
-- Release 1.0: the run of `make signoff SIGNOFF_FLAGS=--release` from a fresh
-  clone, which gives A0 and B0 side by side from one run, has not been made.
+Open (weaknesses that stay listed, none of them a failing check):
 - The equivalence job takes an unknown of the RTL as don't-care, because
   two queue-pointer reads at 6 groups can index past their arrays for group
   codes that never reach them (`tools/README.rst`).
