@@ -5,7 +5,7 @@ CONFIG := signoff/$(TOP).toml
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all ci check-design check-function placed-netlist-eqcheck signoff doc-picture doc-pins clean supply-check supply-check-broken
+.PHONY: all ci check-design check-design-1ghz check-function placed-netlist-eqcheck signoff doc-picture doc-pins clean supply-check supply-check-broken
 
 all: place
 
@@ -16,25 +16,65 @@ all: place
 -include tools/views.mk
 -include model/model.mk
 
+# the 1 GHz speed grade: its own synthesis at 1.0 ns and its own layout in build/1ghz, on A0's outline.
+# make 1ghz-TARGET runs TARGET (synth, place, cts, grt, route, final, layout-stage-report, measure, ...)
+# with the grade's constraints, folders and flow settings (flow/grade_1ghz.mk)
+CONFIG_1GHZ := signoff/$(TOP)_1ghz.toml
+GRADE_1GHZ_DIR := $(BUILD)/1ghz
+GRADE_1GHZ_RESULTS := $(abspath $(GRADE_1GHZ_DIR)/flow)/results/asap7/$(TOP)/base
+GRADE_1GHZ_VARS := GRADE=1ghz CONFIG=$(CONFIG_1GHZ) \
+    SYNTH_DIR=$(GRADE_1GHZ_DIR)/synth SYNTH_SDC=constraints/1ghz/func.sdc \
+    LAYOUT_NETLIST=$(GRADE_1GHZ_DIR)/synth/$(TOP).v LAYOUT_SDC=constraints/1ghz/func.sdc \
+    FLOW_WORK=$(abspath $(GRADE_1GHZ_DIR)/flow) CHECKS_DIR=$(GRADE_1GHZ_DIR)/checks \
+    LAYOUT_CHECK_OPTIONS='--outline-of $(FLOORPLAN_DEF_OUT)' \
+    PLACED_PICTURE=$(GRADE_1GHZ_DIR)/$(TOP)_1ghz_placed.png FINAL_PICTURE=$(GRADE_1GHZ_DIR)/$(TOP)_1ghz_final.png
+
+1ghz-%:
+	$(MAKE) --no-print-directory $* $(GRADE_1GHZ_VARS)
+
+# the grade keeps A0's die, rows, pins, SRAM placement, blockages and supply wiring
+.PHONY: outline-check-1ghz outline-check-broken sdc sdc-check
+outline-check-1ghz:
+	python3 scripts/compare_outline.py $(FLOW_RESULTS)/6_final.def $(GRADE_1GHZ_RESULTS)/6_final.def
+
+# the comparison must fail on a copy of the grade's DEF with cell_in_data[0] moved up by 144 nm
+outline-check-broken:
+	mkdir -p $(GRADE_1GHZ_DIR)/checks
+	sed '0,/+ FIXED ( 35 128080 ) N ;/s//+ FIXED ( 35 128224 ) N ;/' $(GRADE_1GHZ_RESULTS)/6_final.def > $(GRADE_1GHZ_DIR)/checks/outline_broken.def
+	! python3 scripts/compare_outline.py $(FLOW_RESULTS)/6_final.def $(GRADE_1GHZ_DIR)/checks/outline_broken.def > $(GRADE_1GHZ_DIR)/checks/outline_broken.txt
+	grep -x 'FAIL pins: 0 missing, 0 extra, 1 differ' $(GRADE_1GHZ_DIR)/checks/outline_broken.txt
+
+# each configuration's SDCs from constraints/templates/ and the periods and margins in constraints/grades.toml
+sdc:
+	python3 scripts/make_sdc.py
+
+sdc-check:
+	python3 scripts/make_sdc.py --check
+
 # function checks of the sign-off command on the RTL and bench
 check-design:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/design
 
+# the bench at the grade's 1.0 ns clock
+check-design-1ghz:
+	signoff run $(CONFIG_1GHZ) --only lock,design,bench --out $(BUILD)/signoff/design-1ghz
+
 clean:
 	rm -rf $(BUILD)/*
 
-# release: A0 and B0 rebuilt to GDS, the ECO included, both whole sign-offs and the project's own checks;
-# every step runs, and the summary line counts them. SIGNOFF_FLAGS=--release for a release run.
-# A whole run spends about 80 of its 85 minutes in two single-threaded constraint audits, so the two
-# revisions run side by side at 4 threads each, with the own checks beside them
+# release: A0, B0 (the ECO included) and the 1 GHz grade rebuilt to GDS, the three whole sign-offs and the
+# project's own checks; every step runs, and the summary line counts them. SIGNOFF_FLAGS=--release for a
+# release run. A whole run spends most of its time in two single-threaded constraint audits, so the three
+# configurations run side by side at 4 threads each, with the own checks beside them
 CONFIG_B0 := signoff/$(TOP)_b0.toml
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 4
-SIGNOFF_RUNS := signoff-a0 signoff-b0
-SIGNOFF_STEPS := layout-check checks eco-measure supply-check supply-check-broken \
-    views-a0 views-b0 m7-check-a0 m7-check-b0 m7-check-broken
+SIGNOFF_RUNS := signoff-a0 signoff-b0 signoff-1ghz
+SIGNOFF_STEPS := sdc-check layout-check checks eco-measure supply-check supply-check-broken \
+    1ghz-layout-check 1ghz-checks outline-check-1ghz outline-check-broken \
+    views-a0 views-b0 views-1ghz m7-check-a0 m7-check-b0 m7-check-1ghz m7-check-broken
 
-.PHONY: signoff-a0 signoff-b0
+.PHONY: signoff-a0 signoff-b0 signoff-1ghz
 
 signoff-a0:
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
@@ -42,8 +82,12 @@ signoff-a0:
 signoff-b0:
 	signoff run $(CONFIG_B0) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/b0
 
+signoff-1ghz:
+	signoff run $(CONFIG_1GHZ) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/1ghz
+
 signoff: final
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory 1ghz-final
 	mkdir -p $(BUILD)/signoff
 	@for run in $(SIGNOFF_RUNS); do \
 	    rm -f $(BUILD)/signoff/$$run.rc; \
@@ -83,7 +127,8 @@ placed-netlist-eqcheck: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST)
 
 # the test command: every step runs, and the summary line counts them
-CI_STEPS := check-function model-test synth place early layout-check layout-check-cases placed-netlist-eqcheck checks
+CI_STEPS := check-function check-design-1ghz model-test sdc-check synth place early layout-check layout-check-cases \
+    placed-netlist-eqcheck checks 1ghz-place 1ghz-layout-check
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \

@@ -64,3 +64,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 
 # M8 and M9 have no resistance in the technology LEF, which stops the drop analysis of the final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+# a speed grade's own settings (GRADE=1ghz: flow/grade_1ghz.mk), after the defaults above
+export GRADE ?=
+ifneq ($(GRADE),)
+include $(FLOW_DIR)/grade_$(GRADE).mk
+endif

@@ -25,12 +25,23 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # core of 3:2 at 46%
-# whole rows first, then the width in sites that comes nearest the utilization
-set utilization 0.46
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area / 1.5) / $row_height)}]
+# whole rows first, then the width in sites that comes nearest the utilization;
+# a configuration that keeps another's outline gives its core as FLOORPLAN_CORE_SIZE (width and height in um),
+# and its starting utilization follows from its own cells
+if {[info exists ::env(FLOORPLAN_CORE_SIZE)] && $::env(FLOORPLAN_CORE_SIZE) != ""} {
+  lassign $::env(FLOORPLAN_CORE_SIZE) core_width core_height
+  set rows [expr {round($core_height / $row_height)}]
+  set sites [expr {round($core_width / $site_width)}]
+  if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+    error "FLOORPLAN_CORE_SIZE $::env(FLOORPLAN_CORE_SIZE) is not a whole number of rows and sites"
+  }
+} else {
+  set utilization 0.46
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set rows [expr {round(sqrt($core_area / 1.5) / $row_height)}]
+  set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+}
 set height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $height / $site_width)}]
 set width [expr {$sites * $site_width}]
 
 # five rows of margin for the pins

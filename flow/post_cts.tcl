@@ -12,6 +12,8 @@ set dbu [$block getDbUnitsPerMicron]
 set leaf_cell BUFx12f_ASAP7_75t_L
 set gate_cell ICGx3_ASAP7_75t_L
 set leaf_offset 2.0
+# levels of the register tree above the leaf level at which the gates take their clock (SRAM_GATE_LEVELS_UP, default 1)
+set ::sram_gate_levels_up [expr {[info exists ::env(SRAM_GATE_LEVELS_UP)] ? $::env(SRAM_GATE_LEVELS_UP) : 1}]
 set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -41,15 +43,18 @@ foreach entry $::sram_clock_pins {
   set gate [[net_driver $gated_net] getInst]
   $gate swapMaster [$db findMaster $gate_cell]
   set gate_clock [$gate findITerm CLK]
-  set tree_leaf [[net_driver [$gate_clock getNet]] getInst]
-  if {[string match BUF* [[$tree_leaf getMaster] getName]]} {
-    set trunk [[$tree_leaf findITerm A] getNet]
+  for {set level 0} {$level < $::sram_gate_levels_up} {incr level} {
+    set tree_buffer [[net_driver [$gate_clock getNet]] getInst]
+    if {![string match BUF* [[$tree_buffer getMaster] getName]]} {
+      break
+    }
+    set trunk [[$tree_buffer findITerm A] getNet]
     $gate_clock disconnect
     $gate_clock connect $trunk
   }
   incr index
 }
-puts "post cts: $index SRAM clock pins behind $gate_cell gates and $leaf_cell leaf buffers"
+puts "post cts: $index SRAM clock pins behind $gate_cell gates and $leaf_cell leaf buffers, gates $::sram_gate_levels_up level(s) up the tree"
 
 # clocks left without a tree
 # the tree builder can leave a clock of ten registers or fewer on its port's net; such a net gets a

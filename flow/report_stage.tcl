@@ -75,6 +75,8 @@ foreach corner {slow fast} {
       [expr {$delay eq "max" ? "setup" : "hold"}] $worst $total $failing]
   }
 }
+source [file join [file dirname [info script]] path_classes.tcl]
+report_path_classes slow
 report_checks -path_delay max -corner slow -group_path_count 1 -path_group clk_core -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner fast -group_path_count 1 -path_group clk_core -fields {slew cap fanout} -digits 1
 

@@ -376,6 +376,8 @@ def main():
     parser.add_argument("--rtl", default=str(pathlib.Path(__file__).resolve().parent.parent / "rtl"),
                         help="folder of the RTL, for the synchronizer instances")
     parser.add_argument("--only", choices=["pins", "settings"], help="judge one part of a fragment")
+    parser.add_argument("--outline-of", metavar="DEF",
+                        help="floorplan whose core and die this one keeps; its utilization is then reported, not bounded")
     args = parser.parse_args()
 
     check = Check()
@@ -392,9 +394,17 @@ def main():
     if args.only is None:
         figures = utilization(floorplan, sizes)
         check_outline(check, figures, "floorplan")
-        check.expect(abs(figures["utilization_without_taps_pct"] - TARGET_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                     f"floorplan utilization {figures['utilization_without_taps_pct']:.2f}% without taps, "
-                     f"expected {TARGET_UTILIZATION_PCT}% within {UTILIZATION_TOLERANCE_PCT}")
+        if args.outline_of:
+            reference = utilization(read_def(args.outline_of), sizes)
+            for key in ("core_width", "core_height", "core_area"):
+                check.expect(abs(figures[key] - reference[key]) < 1e-6,
+                             f"{key} {figures[key]:.3f}, expected {reference[key]:.3f} as in {args.outline_of}")
+            check.note(f"starting utilization {figures['utilization_without_taps_pct']:.2f}% without taps, "
+                       f"reported only, since the outline is that of {args.outline_of}")
+        else:
+            check.expect(abs(figures["utilization_without_taps_pct"] - TARGET_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+                         f"floorplan utilization {figures['utilization_without_taps_pct']:.2f}% without taps, "
+                         f"expected {TARGET_UTILIZATION_PCT}% within {UTILIZATION_TOLERANCE_PCT}")
         check_macros(check, floorplan, sizes, settings)
     if args.placed:
         placed = read_def(args.placed)
