@@ -85,7 +85,7 @@ xcheck-broken: $(CELL_WRAPPERS) $(SYNTH_IF_MISSING)
 # clock insertion delay and skew of the routed design, at the slow corner with its extracted parasitics
 measure-clocks: $(FINAL_DEF) $(FINAL_SPEF)
 	mkdir -p $(CHECKS_DIR)
-	time env CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_LIBS="$(SYNTH_LIBS)" CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=constraints/func.sdc \
+	time env CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_LIBS="$(SYNTH_LIBS)" CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=$(LAYOUT_SDC) \
 	    CLOCK_SPEF=$(FINAL_SPEF) CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl \
 	    openroad -exit -no_init -threads 4 scripts/clock_report.tcl > $(CLOCK_REPORT) 2>&1 \
 	    || { tail -n 20 $(CLOCK_REPORT); exit 1; }
@@ -131,7 +131,7 @@ clock-review: $(REVIEW_ODB)
 
 path-report: $(REVIEW_ODB)
 	mkdir -p $(REVIEW_DIR)
-	PATHS_ODB=$(REVIEW_ODB) PATHS_SDC=constraints/func.sdc PATHS_SPEF=$(REVIEW_SPEF) PATHS_LIBS="$(SYNTH_LIBS)" \
+	PATHS_ODB=$(REVIEW_ODB) PATHS_SDC=$(LAYOUT_SDC) PATHS_SPEF=$(REVIEW_SPEF) PATHS_LIBS="$(SYNTH_LIBS)" \
 	    $(LAYPNR) -exit -no_init -threads 4 tools/path_report.tcl > $(REVIEW_DIR)/paths_ss.txt 2>&1 \
 	    || { tail -n 20 $(REVIEW_DIR)/paths_ss.txt; exit 1; }
 	grep -E -A11 '^paths: [0-9]+ routed' $(REVIEW_DIR)/paths_ss.txt

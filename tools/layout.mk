@@ -36,7 +36,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
 # the flow does not follow its hooks, so a changed script starts the layout again at its own stage
-FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/m7_reserve.tcl
+FLOORPLAN_SCRIPTS := $(if $(GRADE),flow/grade_$(GRADE).mk) flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/m7_reserve.tcl
 PLACE_SCRIPTS := flow/clock_domains.tcl flow/scan_swap.tcl flow/placement.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/post_cts.tcl
 ROUTE_SCRIPTS := $(wildcard flow/route*.tcl)
@@ -110,14 +110,17 @@ layout-picture:
 	@echo "picture: $(PLACED_PICTURE)"
 
 early: $(PLACED_DEF)
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early$(if $(GRADE),-$(GRADE))
 
 $(PLACED_DEF):
 	$(MAKE) --no-print-directory place
 
+# a configuration that keeps another's outline names that floorplan, e.g. --outline-of build/flow/.../2_floorplan.def
+LAYOUT_CHECK_OPTIONS ?=
+
 layout-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF_OUT) --placed $(PLACED_DEF) \
-	    --config flow/config.mk --chains $(FLOW_RESULTS)/scan_chains.txt \
+	    --config flow/config.mk --chains $(FLOW_RESULTS)/scan_chains.txt $(LAYOUT_CHECK_OPTIONS) \
 	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
@@ -136,7 +139,7 @@ layout-stage-report:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report \
 	    REPORT_STAGE=$(REPORT_STAGE) REPORT_ODB=$(REPORT_STAGE).odb REPORT_SDC=$(REPORT_SDC).sdc \
 	    $(if $(filter 6_final,$(REPORT_STAGE)),REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef) > /dev/null
-	grep -E '^$(REPORT_STAGE):' $(FLOW_LOGS)/$(REPORT_STAGE)_report.log
+	grep -E '^($(REPORT_STAGE):|class )' $(FLOW_LOGS)/$(REPORT_STAGE)_report.log
 
 # supply feed points of the sign-off drop analysis, from the final layout, for [power] in the configuration
 power-sources:
