@@ -72,6 +72,61 @@ foreach port {clk_core clk_csr} {
 }
 global_connect
 
+# port buffers
+# timing repair may take out the buffer behind a port, while every switching port must keep one; with
+# KEEP_PORT_BUFFERS the buffers at the signal ports are held from here on, and a port left without one
+# gets a new one
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      return [[lindex $iterms 0] getInst]
+    }
+    return ""
+  }
+  foreach iterm $iterms {
+    if {[$iterm isOutputSignal] && [llength $iterms] == 1 && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS)} {
+  set held 0
+  set added {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set driven_by_tie 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set driven_by_tie 1
+      }
+    }
+    if {$driven_by_tie} {
+      continue
+    }
+    set buffer [port_buffer $bterm]
+    if {$buffer eq ""} {
+      set name "port_buffer_[llength $added]"
+      insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $name -net_name ${name}_net
+      set buffer [port_buffer $bterm]
+      if {$buffer eq ""} {
+        error "post cts: no buffer at port [$bterm getName] after insert_buffer"
+      }
+      lappend added [$bterm getName]
+    } else {
+      incr held
+    }
+    $buffer setDoNotTouch 1
+  }
+  puts "post cts: $held port buffers held, [llength $added] added ([join $added {, }])"
+}
+
 # timing with the tree
 # the constraints are read again, so that the port budgets count from the mean arrival of the tree
 set ::clock_tree_built 1

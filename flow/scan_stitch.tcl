@@ -148,11 +148,10 @@ proc split_by_place {sinks limit} {
                  [split_by_place [lrange $sorted $half end] $limit]]
 }
 
-set leaf_fanout 24
-set fanout 8
-# loads of the root buffer at the scan_en pin (SCAN_EN_ROOT_FANOUT, default 8): the root's wires reach
+# loads of each buffer above the leaves (SCAN_EN_FANOUT, default 8): the upper levels' wires reach
 # across the die, so a tighter transition limit takes fewer of them
-set root_fanout [expr {[info exists ::env(SCAN_EN_ROOT_FANOUT)] ? $::env(SCAN_EN_ROOT_FANOUT) : $fanout}]
+set leaf_fanout 24
+set fanout [expr {[info exists ::env(SCAN_EN_FANOUT)] ? $::env(SCAN_EN_FANOUT) : 8}]
 set scan_enable [port_net scan_en]
 set sinks {}
 foreach inst [$block getInsts] {
@@ -162,7 +161,7 @@ foreach inst [$block getInsts] {
   }
 }
 set level 0
-while {[llength $sinks] > $root_fanout} {
+while {[llength $sinks] > $fanout} {
   set limit [expr {$level == 0 ? $leaf_fanout : $fanout}]
   set next {}
   set index 0
