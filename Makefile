@@ -72,7 +72,8 @@ SIGNOFF_THREADS ?= 4
 SIGNOFF_RUNS := signoff-a0 signoff-b0 signoff-1ghz
 SIGNOFF_STEPS := sdc-check layout-check checks eco-measure supply-check supply-check-broken \
     1ghz-layout-check 1ghz-checks outline-check-1ghz outline-check-broken \
-    views-a0 views-b0 views-1ghz m7-check-a0 m7-check-b0 m7-check-1ghz m7-check-broken
+    views-a0 views-b0 views-1ghz views-compare-broken m7-check-a0 m7-check-b0 m7-check-1ghz m7-check-broken \
+    port-timing-a0 port-timing-b0 port-timing-1ghz doc-port-timing-broken
 
 .PHONY: signoff-a0 signoff-b0 signoff-1ghz
 

@@ -18,25 +18,10 @@ foreach inst [$block getInsts] {
 puts [format "placed: %d instances, utilization %.2f%%" [llength [$block getInsts]] [expr {100.0 * $used / $core_area}]]
 
 # path classes
-set srams [get_cells -filter "ref_name == fakeregfile_64x64" *]
-group_path -name port_input -from [get_ports {cell_in_* credit_in_*}]
-group_path -name port_output -to [get_ports {cell_out_* credit_out_*}]
-group_path -name register_port -from [get_ports csr_*]
-group_path -name scan -from [get_ports {scan_in* scan_en}]
-group_path -name scan -to [get_ports scan_out*]
-group_path -name sram_read -from $srams
-group_path -name sram_write -to $srams
-group_path -name allocator -from [get_cells -quiet u_alloc.*] -to [get_cells -quiet u_alloc.*]
-
 puts [format "placed: slow corner worst slack %.1f ps, total negative slack %.1f ps" \
   [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
-foreach group {port_input port_output register_port scan sram_read sram_write allocator clk_core clk_csr} {
-  set paths [find_timing_paths -path_group $group -group_path_count 1 -sort_by_slack]
-  foreach path $paths {
-    puts [format "class %-12s worst slack %8.1f ps  %s -> %s" $group [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-  }
-}
+source [file join [file dirname [info script]] path_classes.tcl]
+report_path_classes slow
 report_checks -path_delay max -corner slow -group_path_count 2 -fields {slew cap fanout} -digits 1
 
 # congestion

@@ -148,10 +148,11 @@ proc split_by_place {sinks limit} {
                  [split_by_place [lrange $sorted $half end] $limit]]
 }
 
-# loads of each buffer above the leaves (SCAN_EN_FANOUT, default 8): the upper levels' wires reach
-# across the die, so a tighter transition limit takes fewer of them
-set leaf_fanout 24
-set fanout [expr {[info exists ::env(SCAN_EN_FANOUT)] ? $::env(SCAN_EN_FANOUT) : 8}]
+# loads of a buffer at each level, from the leaves up, the last figure holding for every level above
+# (SCAN_EN_FANOUTS, default 24 8), and of the root at the pin (SCAN_EN_ROOT_FANOUT, default 8); the upper
+# levels' wires reach across the die, so a tighter transition limit takes fewer loads there
+set fanouts [expr {[info exists ::env(SCAN_EN_FANOUTS)] ? $::env(SCAN_EN_FANOUTS) : {24 8}}]
+set root_fanout [expr {[info exists ::env(SCAN_EN_ROOT_FANOUT)] ? $::env(SCAN_EN_ROOT_FANOUT) : 8}]
 set scan_enable [port_net scan_en]
 set sinks {}
 foreach inst [$block getInsts] {
@@ -161,8 +162,8 @@ foreach inst [$block getInsts] {
   }
 }
 set level 0
-while {[llength $sinks] > $fanout} {
-  set limit [expr {$level == 0 ? $leaf_fanout : $fanout}]
+while {[llength $sinks] > $root_fanout} {
+  set limit [lindex $fanouts [expr {min($level, [llength $fanouts] - 1)}]]
   set next {}
   set index 0
   foreach group [split_by_place $sinks $limit] {
