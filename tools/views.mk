@@ -3,9 +3,12 @@
 VIEW_THREADS := 4
 VIEW_LAYPNR = $(LAYPNR) -exit -no_init -threads $(VIEW_THREADS)
 
-# revisions
+# configurations
+# the Makefile sets the grade's results folder after including this file, so VIEW_1GHZ expands late
 VIEW_A0 := VIEW_NAME=a0 VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_CONSTRAINTS=constraints
-VIEW_B0 := VIEW_NAME=b0 VIEW_DB=$(abspath $(BUILD)/eco/results/asap7/$(TOP)/b0/6_final.odb) VIEW_CONSTRAINTS=eco
+VIEW_B0 := VIEW_NAME=b0 VIEW_DB=$(abspath $(BUILD)/eco/results/asap7/$(TOP)/b0/6_final.odb) VIEW_CONSTRAINTS=eco \
+    VIEW_SDC_SOURCED=constraints
+VIEW_1GHZ = VIEW_NAME=1ghz VIEW_DB=$(GRADE_1GHZ_RESULTS)/6_final.odb VIEW_CONSTRAINTS=constraints/1ghz
 VIEW_NAME ?= a0
 VIEW_DB ?= $(FLOW_RESULTS)/6_final.odb
 VIEW_CONSTRAINTS ?= constraints
@@ -19,7 +22,6 @@ VIEW_LIBS_ss := $(SYNTH_LIBS)
 VIEW_LIBS_tt := $(subst _SS_,_TT_,$(SYNTH_LIBS))
 VIEW_LIBS_ff := $(subst _SS_,_FF_,$(SYNTH_LIBS))
 VIEW_MODES := func shift
-VIEW_MODEL_MODE := func
 VIEW_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
@@ -27,25 +29,34 @@ VIEW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # apart from edge to edge and the tool's default factor of 10 closes gaps of up to 0.64 um
 VIEW_BLOAT_FACTOR ?= 0
 
-# the port pair compared between each corner's model and the routed database; the difference allowed
-# covers the model's load tables, which are read between their points
-VIEW_INPUT := cell_in_data[0]
-VIEW_OUTPUT := cell_out_data[0]
+# the port pair of each mode compared between the model and the routed database, which in shift are the two
+# ends of chain 0 on clk_core. The difference allowed covers the model's load tables, which are read between
+# their points
+VIEW_INPUT_func := cell_in_data[0]
+VIEW_OUTPUT_func := cell_out_data[0]
+VIEW_INPUT_shift := scan_in[0]
+VIEW_OUTPUT_shift := scan_out[0]
 VIEW_TOLERANCE_PS := 2
 
 # the models are written from copies of the constraints without set_driving_cell, so that the driver of
-# the clock port cannot count into every arc; the folders are copied whole so that a file sourced by a
-# relative path is stripped too
-VIEW_SDC_SOURCES = $(sort $(wildcard constraints/*.sdc $(VIEW_CONSTRAINTS)/*.sdc))
+# the clock port cannot count into every arc. A folder whose SDCs the configuration's own source by a
+# relative path is named in VIEW_SDC_SOURCED and copied beside them, so that those are stripped too
+VIEW_SDC_SOURCED ?=
+VIEW_SDC_SOURCES = $(sort $(wildcard $(VIEW_CONSTRAINTS)/*.sdc $(addsuffix /*.sdc,$(VIEW_SDC_SOURCED))))
 VIEW_SDC_COPIES = $(addprefix $(VIEW_DIR)/sdc/,$(VIEW_SDC_SOURCES))
-VIEW_MODEL_SDC = $(VIEW_DIR)/sdc/$(VIEW_CONSTRAINTS)/$(VIEW_MODEL_MODE).sdc
+VIEW_MODEL_SDC_DIR = $(VIEW_DIR)/sdc/$(VIEW_CONSTRAINTS)
 
 VIEW_LAYOUT_FILES = $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_physical.v $(VIEW_DIR)/$(TOP)_wrapper.v
-VIEW_FILES = $(VIEW_DIR)/$(TOP).gds $(VIEW_LAYOUT_FILES) \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef) \
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_FILES = $(VIEW_DIR)/$(TOP).gds $(VIEW_LAYOUT_FILES) $(VIEW_SPEFS) $(VIEW_MODELS) \
     $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+VIEW_PORT_LOGS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(VIEW_DIR)/ports_model_$(mode)_$(corner).log $(VIEW_DIR)/ports_routed_$(mode)_$(corner).log))
 
-.PHONY: views-a0 views-b0 m7-check-a0 m7-check-b0 m7-check-broken views views-compare m7-check m7-check-fails
+.PHONY: views-a0 views-b0 views-1ghz m7-check-a0 m7-check-b0 m7-check-1ghz m7-check-broken views views-compare \
+    m7-check m7-check-fails views-compare-broken port-timing-a0 port-timing-b0 port-timing-1ghz port-timing \
+    doc-port-timing doc-port-timing-broken
 
 views-a0:
 	time $(MAKE) --no-print-directory views $(VIEW_A0)
@@ -53,11 +64,17 @@ views-a0:
 views-b0:
 	time $(MAKE) --no-print-directory views $(VIEW_B0)
 
+views-1ghz:
+	time $(MAKE) --no-print-directory views $(VIEW_1GHZ)
+
 m7-check-a0:
 	time $(MAKE) --no-print-directory m7-check $(VIEW_A0)
 
 m7-check-b0:
 	time $(MAKE) --no-print-directory m7-check $(VIEW_B0)
+
+m7-check-1ghz:
+	time $(MAKE) --no-print-directory m7-check $(VIEW_1GHZ)
 
 # the check must fail on an abstract of A0 written with the tool's default merge distance
 m7-check-broken:
@@ -85,12 +102,33 @@ $(VIEW_DIR)/sdc/%.sdc: %.sdc
 	grep -v '^ *set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-# one session a corner: parasitics, then the model
-$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_DB) $(VIEW_SDC_COPIES) scripts/views_timing.tcl
+# parasitics, one session a corner
+$(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_DB) scripts/views_timing.tcl
 	mkdir -p $(VIEW_LOGS)
-	time env VIEW_TASK=model VIEW_DB=$(VIEW_DB) VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_MODEL_SDC) \
-	    VIEW_RULES=$(VIEW_RULES) VIEW_SPEF=$(VIEW_DIR)/$(TOP)_$*.spef VIEW_MODEL=$(VIEW_DIR)/$(TOP)_$*.lib \
-	    $(VIEW_LAYPNR) scripts/views_timing.tcl > $(VIEW_LOGS)/model_$*.log 2>&1 || { tail -n 20 $(VIEW_LOGS)/model_$*.log; exit 1; }
+	time env VIEW_TASK=extract VIEW_DB=$(VIEW_DB) VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_RULES=$(VIEW_RULES) VIEW_SPEF=$@ \
+	    $(VIEW_LAYPNR) scripts/views_timing.tcl > $(VIEW_LOGS)/extract_$*.log 2>&1 || { tail -n 20 $(VIEW_LOGS)/extract_$*.log; exit 1; }
+
+# one session a mode and corner: the model, then the port pair in the model, instantiated alone, and in the
+# routed database
+define VIEW_MODE_RULES
+$(VIEW_DIR)/$(TOP)_$(1)_%.lib: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_SDC_COPIES) scripts/views_timing.tcl
+	time env VIEW_TASK=model VIEW_DB=$(VIEW_DB) VIEW_LIBS="$$(VIEW_LIBS_$$*)" VIEW_SDC=$(VIEW_MODEL_SDC_DIR)/$(1).sdc \
+	    VIEW_SPEF=$$< VIEW_MODEL=$$@ \
+	    $(VIEW_LAYPNR) scripts/views_timing.tcl > $(VIEW_LOGS)/model_$(1)_$$*.log 2>&1 || { tail -n 20 $(VIEW_LOGS)/model_$(1)_$$*.log; exit 1; }
+
+$(VIEW_DIR)/ports_model_$(1)_%.log: $(VIEW_DIR)/$(TOP)_$(1)_%.lib $(VIEW_DIR)/$(TOP)_wrapper.v $(VIEW_SDC_COPIES) scripts/views_timing.tcl
+	env VIEW_TASK=ports VIEW_LIBS="$$(VIEW_LIBS_$$*) $$<" VIEW_NETLIST=$(VIEW_DIR)/$(TOP)_wrapper.v VIEW_TOP=$(TOP)_wrapper \
+	    VIEW_SDC=$(VIEW_MODEL_SDC_DIR)/$(1).sdc VIEW_INPUT='$(VIEW_INPUT_$(1))' VIEW_OUTPUT='$(VIEW_OUTPUT_$(1))' \
+	    $(VIEW_LAYPNR) scripts/views_timing.tcl > $$@.tmp 2>&1 || { tail -n 20 $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+
+$(VIEW_DIR)/ports_routed_$(1)_%.log: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_SDC_COPIES) scripts/views_timing.tcl
+	env VIEW_TASK=ports VIEW_DB=$(VIEW_DB) VIEW_LIBS="$$(VIEW_LIBS_$$*)" VIEW_SPEF=$$< \
+	    VIEW_SDC=$(VIEW_MODEL_SDC_DIR)/$(1).sdc VIEW_INPUT='$(VIEW_INPUT_$(1))' VIEW_OUTPUT='$(VIEW_OUTPUT_$(1))' \
+	    $(VIEW_LAYPNR) scripts/views_timing.tcl > $$@.tmp 2>&1 || { tail -n 20 $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call VIEW_MODE_RULES,$(mode))))
 
 # the constraints of each mode as the database resolves them, at the slow corner
 $(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_CONSTRAINTS)/%.sdc $(VIEW_DIR)/$(TOP)_ss.spef scripts/views_timing.tcl
@@ -98,23 +136,27 @@ $(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_CONSTRAINTS)/%.sdc $(VIEW_DIR)/$(TOP)_ss.spef s
 	    VIEW_SPEF=$(VIEW_DIR)/$(TOP)_ss.spef VIEW_SDC_OUT=$@ \
 	    $(VIEW_LAYPNR) scripts/views_timing.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 || { tail -n 20 $(VIEW_LOGS)/sdc_$*.log; exit 1; }
 
-# the port pair in each corner's model, instantiated alone, and in the routed database
-$(VIEW_DIR)/ports_model_%.log: $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_wrapper.v $(VIEW_SDC_COPIES) scripts/views_timing.tcl
-	env VIEW_TASK=ports VIEW_LIBS="$(VIEW_LIBS_$*) $<" VIEW_NETLIST=$(VIEW_DIR)/$(TOP)_wrapper.v VIEW_TOP=$(TOP)_wrapper \
-	    VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_INPUT='$(VIEW_INPUT)' VIEW_OUTPUT='$(VIEW_OUTPUT)' \
-	    $(VIEW_LAYPNR) scripts/views_timing.tcl > $@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
-	mv $@.tmp $@
-
-$(VIEW_DIR)/ports_routed_%.log: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_SDC_COPIES) scripts/views_timing.tcl
-	env VIEW_TASK=ports VIEW_DB=$(VIEW_DB) VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SPEF=$< \
-	    VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_INPUT='$(VIEW_INPUT)' VIEW_OUTPUT='$(VIEW_OUTPUT)' \
-	    $(VIEW_LAYPNR) scripts/views_timing.tcl > $@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
-	mv $@.tmp $@
-
 # runs every time, so that a failed comparison is never taken as up to date
-views-compare: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/ports_model_$(corner).log $(VIEW_DIR)/ports_routed_$(corner).log)
-	python3 scripts/views_compare.py --tolerance $(VIEW_TOLERANCE_PS) --out $(VIEW_DIR)/compare.txt \
-	    $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEW_DIR)/ports_model_$(corner).log $(VIEW_DIR)/ports_routed_$(corner).log)
+VIEW_COMPARE = python3 scripts/views_compare.py --tolerance $(VIEW_TOLERANCE_PS) \
+    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    --case $(mode) $(corner) $(VIEW_DIR)/ports_model_$(mode)_$(corner).log $(VIEW_DIR)/ports_routed_$(mode)_$(corner).log))
+
+views-compare: $(VIEW_PORT_LOGS)
+	$(VIEW_COMPARE) --out $(VIEW_DIR)/compare.txt
+
+# the comparison must fail when the shift model of the 1 GHz grade stands in for A0's, at SS with the
+# usual tolerance: the two layouts end chain 0 on other registers
+VIEW_BROKEN_DIR := $(BUILD)/views/broken
+views-compare-broken:
+	$(MAKE) --no-print-directory $(BUILD)/views/a0/ports_routed_shift_ss.log $(VIEW_A0)
+	$(MAKE) --no-print-directory $(BUILD)/views/1ghz/ports_model_shift_ss.log $(VIEW_1GHZ)
+	mkdir -p $(VIEW_BROKEN_DIR)
+	rm -f $(VIEW_BROKEN_DIR)/compare_shift.txt
+	! python3 scripts/views_compare.py --tolerance $(VIEW_TOLERANCE_PS) --out $(VIEW_BROKEN_DIR)/compare_shift.txt \
+	    --case shift ss $(BUILD)/views/1ghz/ports_model_shift_ss.log $(BUILD)/views/a0/ports_routed_shift_ss.log
+	grep -Eq '^FAIL ss shift (late|early) (rise|fall) at scan_out\[0\]: ' $(VIEW_BROKEN_DIR)/compare_shift.txt
+	grep -qx 'views compare: FAIL' $(VIEW_BROKEN_DIR)/compare_shift.txt
+	@echo "views-compare-broken: the grade's shift model differs from A0's routed database"
 
 # M7 reservation
 $(VIEW_DIR)/m7_tracks.txt: $(VIEW_DB) flow/m7_reserve.tcl scripts/m7_tracks.tcl
@@ -141,3 +183,42 @@ m7-check-fails: $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/m7_tracks.txt
 	[ $$spacing -eq 1 ] && grep -q '^FAIL reserved M7 tracks blocked' $(VIEW_DIR)/m7_check.txt && \
 	[ $$drc -eq 1 ] && grep -Eq '^m7 drc: [1-9][0-9]* violations' $(VIEW_LOGS)/m7_drc.log && \
 	echo "m7-check-broken: both checks find the blocked tracks in $(VIEW_DIR)/$(TOP).lef"
+
+# port timing of the cell and credit ports, one session a corner, with the routed parasitics of the views
+port-timing-a0:
+	time $(MAKE) --no-print-directory port-timing $(VIEW_A0)
+
+port-timing-b0:
+	time $(MAKE) --no-print-directory port-timing $(VIEW_B0)
+
+port-timing-1ghz:
+	time $(MAKE) --no-print-directory port-timing $(VIEW_1GHZ)
+
+PORT_TIMING_LOGS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/port_timing_$(corner).log)
+
+port-timing: $(PORT_TIMING_LOGS) $(VIEW_DIR)/$(TOP)_func.sdc
+	python3 scripts/port_timing_table.py --config $(VIEW_NAME) $(VIEW_DIR)
+
+$(VIEW_DIR)/port_timing_%.log: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_SDC_COPIES) scripts/port_timing.tcl
+	time env PORT_DB=$(VIEW_DB) PORT_LIBS="$(VIEW_LIBS_$*)" PORT_SPEF=$< PORT_SDC=$(VIEW_MODEL_SDC_DIR)/func.sdc \
+	    $(VIEW_LAYPNR) scripts/port_timing.tcl > $@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+# the integration table of all three configurations
+PORT_TIMING_CONFIGS := --config A0 $(BUILD)/views/a0 --config B0 $(BUILD)/views/b0 --config '1 GHz grade' $(BUILD)/views/1ghz
+
+doc-port-timing: port-timing-a0 port-timing-b0 port-timing-1ghz
+	python3 scripts/port_timing_table.py $(PORT_TIMING_CONFIGS) --out doc/port_timing.rst
+
+# the table must not be written from a log that lacks a figure
+doc-port-timing-broken: port-timing-a0
+	mkdir -p $(VIEW_BROKEN_DIR)/port_timing
+	rm -f $(VIEW_BROKEN_DIR)/port_timing/port_timing.rst
+	cp $(BUILD)/views/a0/$(TOP)_func.sdc $(BUILD)/views/a0/port_timing_tt.log $(BUILD)/views/a0/port_timing_ff.log \
+	    $(VIEW_BROKEN_DIR)/port_timing/
+	grep -v '^port timing late ' $(BUILD)/views/a0/port_timing_ss.log > $(VIEW_BROKEN_DIR)/port_timing/port_timing_ss.log
+	! python3 scripts/port_timing_table.py --config A0 $(VIEW_BROKEN_DIR)/port_timing \
+	    --out $(VIEW_BROKEN_DIR)/port_timing/port_timing.rst > $(VIEW_BROKEN_DIR)/port_timing/table.log 2>&1
+	cat $(VIEW_BROKEN_DIR)/port_timing/table.log
+	grep -q '^port timing table: .*port_timing_ss.log has no late figure' $(VIEW_BROKEN_DIR)/port_timing/table.log
+	test ! -e $(VIEW_BROKEN_DIR)/port_timing/port_timing.rst
