@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the port-pair figures of each corner's timing model with the routed database's own."""
+"""Compares the port-pair figures of each mode's and corner's timing model with the routed database's own."""
 
 import argparse
 import re
@@ -40,15 +40,16 @@ def read_figures(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "MODEL_LOG", "ROUTED_LOG"),
-                        help="a corner, the log of its model timed in a wrapper, and the log of the routed database")
+    parser.add_argument("--case", nargs=4, action="append", required=True,
+                        metavar=("MODE", "CORNER", "MODEL_LOG", "ROUTED_LOG"),
+                        help="a mode and corner, the log of its model timed in a wrapper, and the log of the routed database")
     parser.add_argument("--tolerance", type=float, required=True, help="largest difference allowed, in ps")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     rows = []
     problems = []
-    for corner, model_log, routed_log in args.corner:
+    for mode, corner, model_log, routed_log in args.case:
         model, model_problems = read_figures(model_log)
         routed, routed_problems = read_figures(routed_log)
         problems += model_problems + routed_problems
@@ -59,18 +60,22 @@ def main():
                 port, view_value = model[(check, edge)]
                 routed_port, routed_value = routed[(check, edge)]
                 if port != routed_port:
-                    problems.append(f"{corner} {check} {edge}: the model was timed at {port}, the database at {routed_port}")
+                    problems.append(f"{corner} {mode} {check} {edge}: the model was timed at {port}, "
+                                    f"the database at {routed_port}")
                 difference = view_value - routed_value
                 if abs(difference) > args.tolerance:
-                    problems.append(f"{corner} {check} {edge} at {port}: the view gives {view_value:.2f} ps and the database "
-                                    f"{routed_value:.2f} ps, {difference:+.2f} ps apart")
-                rows.append((corner, CHECKS[check], port, edge, view_value, routed_value, difference))
+                    problems.append(f"{corner} {mode} {check} {edge} at {port}: the view gives {view_value:.2f} ps "
+                                    f"and the database {routed_value:.2f} ps, {difference:+.2f} ps apart")
+                rows.append((mode, corner, CHECKS[check], port, edge, view_value, routed_value, difference))
 
-    lines = [f"{'corner':6} {'figure':24} {'port':18} {'edge':4} {'view ps':>9} {'routed ps':>9} {'diff ps':>8}"]
-    for corner, figure, port, edge, view_value, routed_value, difference in rows:
-        lines.append(f"{corner:6} {figure:24} {port:18} {edge:4} {view_value:9.2f} {routed_value:9.2f} {difference:+8.2f}")
-    worst = max((abs(row[6]) for row in rows), default=float("nan"))
-    lines.append(f"largest difference {worst:.2f} ps over {len(rows)} figures, allowed {args.tolerance:g} ps")
+    lines = [f"{'mode':5} {'corner':6} {'figure':24} {'port':18} {'edge':4} {'view ps':>9} {'routed ps':>9} {'diff ps':>8}"]
+    for mode, corner, figure, port, edge, view_value, routed_value, difference in rows:
+        lines.append(f"{mode:5} {corner:6} {figure:24} {port:18} {edge:4} {view_value:9.2f} {routed_value:9.2f} "
+                     f"{difference:+8.2f}")
+    for mode in dict.fromkeys(row[0] for row in rows):
+        worst = max(abs(row[7]) for row in rows if row[0] == mode)
+        count = sum(1 for row in rows if row[0] == mode)
+        lines.append(f"{mode}: largest difference {worst:.2f} ps over {count} figures, allowed {args.tolerance:g} ps")
     lines += [f"FAIL {problem}" for problem in problems]
     lines.append("views compare: " + ("FAIL" if problems or not rows else "PASS"))
     with open(args.out, "w") as table:

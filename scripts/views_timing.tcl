@@ -1,8 +1,8 @@
 # one corner and one mode of the routed tile a session, so that no other corner's delays can reach the
 # written model
-# env: VIEW_TASK (model, sdc or ports), VIEW_LIBS, VIEW_SDC, either VIEW_DB and VIEW_SPEF or
-# VIEW_NETLIST and VIEW_TOP (a wrapper around the model), and by task VIEW_RULES and VIEW_MODEL (model),
-# VIEW_SDC_OUT (sdc), VIEW_INPUT and VIEW_OUTPUT (ports)
+# env: VIEW_TASK (extract, model, sdc or ports), VIEW_LIBS, either VIEW_DB and VIEW_SPEF or VIEW_NETLIST
+# and VIEW_TOP (a wrapper around the model), VIEW_SDC for every task but extract, and by task VIEW_RULES
+# (extract), VIEW_MODEL (model), VIEW_SDC_OUT (sdc), VIEW_INPUT and VIEW_OUTPUT (ports)
 foreach library $::env(VIEW_LIBS) {
   read_liberty $library
 }
@@ -16,10 +16,11 @@ if {[info exists ::env(VIEW_NETLIST)]} {
 
 # parasitics
 # the platform has one set of extraction rules, so every corner extracts the same parasitics
-if {$::env(VIEW_TASK) eq "model"} {
+if {$::env(VIEW_TASK) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(VIEW_RULES)
   write_spef $::env(VIEW_SPEF)
+  exit
 }
 if {$::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
@@ -37,6 +38,8 @@ switch $::env(VIEW_TASK) {
   model {
     # the model carries the tree's insertion delay, so no source latency may come on top
     set_clock_latency -source 0 [all_clocks]
+    puts [format "views: %s from %s, clk_core period %.1f ps" [file tail $::env(VIEW_MODEL)] $::env(VIEW_SDC) \
+      [get_property [get_clocks clk_core] period]]
     write_timing_model -library_name [file rootname [file tail $::env(VIEW_MODEL)]] \
       -cell_name [current_design] $::env(VIEW_MODEL)
   }

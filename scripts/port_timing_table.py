@@ -1,0 +1,206 @@
+#!/usr/bin/env python3
+"""Port timing of the cell and credit ports for each configuration and corner, from the logs of
+scripts/port_timing.tcl in a view folder, as a text table or as doc/port_timing.rst."""
+
+import argparse
+import math
+import os
+import re
+import sys
+
+TOP = "aldhibah_rtr"
+CORNERS = ("ss", "tt", "ff")
+FIGURES = ("late", "early", "setup", "hold")
+LINE = re.compile(r"^port timing (period|late|early|setup|hold) (\S+)(?: (\S+) (\S+))?$")
+PERIOD = re.compile(r"^create_clock -name clk_core -period (\S+) ")
+SETUP = re.compile(r"^set_clock_uncertainty -setup (\S+) (?:\[get_clocks \{?)?clk_core\b")
+HOLD = re.compile(r"^set_clock_uncertainty -hold (\S+) (?:\[get_clocks \{?)?clk_core\b")
+HEADINGS = ("corner", "clock to pin, latest", "clock to pin, earliest", "pin to register, setup",
+            "pin to register, hold", "allowance")
+
+
+def number(text, what, problems):
+    try:
+        value = float(text)
+    except ValueError:
+        problems.append(f"unparsed {what}: {text!r}")
+        return None
+    if not math.isfinite(value):
+        problems.append(f"{what} is {text}")
+        return None
+    return value
+
+
+def read_constraints(folder, problems):
+    path = os.path.join(folder, f"{TOP}_func.sdc")
+    found = {"period": [], "setup uncertainty": [], "hold uncertainty": []}
+    with open(path) as sdc:
+        for line in sdc:
+            for name, pattern in (("period", PERIOD), ("setup uncertainty", SETUP), ("hold uncertainty", HOLD)):
+                match = pattern.match(line)
+                if match:
+                    found[name].append(number(match.group(1), f"{path}: clk_core {name}", problems))
+    values = {}
+    for name, matches in found.items():
+        if len(matches) != 1:
+            problems.append(f"{path} has {len(matches)} clk_core {name} lines")
+        elif matches[0] is not None:
+            values[name] = matches[0]
+    return values
+
+
+def read_log(path, problems):
+    figures = {}
+    with open(path) as log:
+        for line in log:
+            if not line.startswith("port timing "):
+                continue
+            match = LINE.match(line.rstrip("\n"))
+            if not match:
+                problems.append(f"{path}: unparsed line: {line.strip()}")
+                continue
+            name, value, port, other = match.groups()
+            if name in figures:
+                problems.append(f"{path} has a second {name} figure")
+            if (name == "period") != (port is None):
+                problems.append(f"{path}: unparsed line: {line.strip()}")
+                continue
+            value = number(value, f"{path}: {name}", problems)
+            if value is not None:
+                figures[name] = (value, port, other)
+    for name in ("period",) + FIGURES:
+        if name not in figures:
+            problems.append(f"{path} has no {name} figure")
+    return figures
+
+
+def read_config(label, folder, problems):
+    config = {"label": label, "corners": {}}
+    config.update(read_constraints(folder, problems))
+    for corner in CORNERS:
+        path = os.path.join(folder, f"port_timing_{corner}.log")
+        figures = read_log(path, problems)
+        if "period" in figures and "period" in config and abs(figures["period"][0] - config["period"]) > 1e-3:
+            problems.append(f"{path}: period {figures['period'][0]:g} ps, but the constraints give "
+                            f"{config['period']:g} ps")
+        config["corners"][corner] = figures
+    return config
+
+
+def rows(config):
+    for corner in CORNERS:
+        figures = config["corners"][corner]
+        late, early, setup, hold = (figures[name] for name in FIGURES)
+        allowance = config["period"] - config["setup uncertainty"] - late[0] - setup[0]
+        yield corner.upper(), late, early, setup, hold, allowance
+
+
+def caption(config):
+    return (f"{config['label']}, core period {config['period']:g} ps, setup and hold uncertainty "
+            f"{config['setup uncertainty']:g} and {config['hold uncertainty']:g} ps (figures in ps)")
+
+
+def text_table(configs):
+    lines = []
+    for config in configs:
+        lines.append(caption(config))
+        lines.append(f"{'corner':6} " + " ".join(f"{heading:28}" for heading in HEADINGS[1:5]) + f" {HEADINGS[5]}")
+        for corner, *figures, allowance in rows(config):
+            cells = [f"{value:7.1f} {port:20}" for value, port, _ in figures]
+            lines.append(f"{corner:6} " + " ".join(cells) + f" {allowance:9.1f}")
+        lines.append("")
+    return "\n".join(lines)
+
+
+def rst_table(config):
+    lines = [f".. list-table:: {caption(config)}", "   :header-rows: 1", ""]
+    lines.append("   * - " + "\n     - ".join(HEADINGS))
+    for corner, *figures, allowance in rows(config):
+        cells = [corner] + [f"{value:.1f} (``{port}``)" for value, port, _ in figures] + [f"{allowance:.1f}"]
+        lines.append("   * - " + "\n     - ".join(cells))
+    return "\n".join(lines)
+
+
+DOCUMENT = """\
+.. generated by scripts/port_timing_table.py (make doc-port-timing) from the port timing logs of the
+   hand-off views; do not edit
+
+Port timing
+===========
+
+Aldhibah-RTR's cell and credit ports (``cell_in_*``, ``credit_in_*``, ``cell_out_*`` and ``credit_out_*``)
+join each tile to its neighbours in the row and column, which run on the same ``clk_core``. The tables give
+the timing of these ports at each corner of the routed tile, counted from the ``clk_core`` edge at the tile's
+``clk_core`` pin, so that the level above can budget the wire between two tiles.
+
+Conditions
+----------
+
+Each figure is timed on the routed database with the parasitics extracted for the hand-off views and the
+configuration's ``func`` constraints, with propagated clocks and their derates. Source latency and clock
+uncertainty are set to zero, and every cell and credit port is given a port delay of zero against ``clk_core``.
+As in the timing models, the ports have no driving cell, so every input, ``clk_core`` included, switches at its
+pin at time zero with an ideal edge, and every output drives the load of the constraints. Each figure is the
+worst over all the ports and both edges, and the port that sets it is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+   * - clock to pin, latest and earliest
+     - latest and earliest arrival at an output pin
+   * - pin to register, setup
+     - longest path from an input pin to its register, setup time included, less the register's clock
+       arrival, which is the period less the slack
+   * - pin to register, hold
+     - earliest time after the edge at which an input may change
+   * - allowance
+     - period less the setup uncertainty, the latest clock to pin and the pin to register setup
+
+The allowance is what a link between two tiles of the same configuration leaves for the wire between their
+pins and for the time by which the sending tile's ``clk_core`` arrives after the receiving tile's. For hold,
+the sending tile's earliest clock to pin and the wire's delay, less that same difference in clock arrival, must
+exceed the receiving tile's pin to register hold and the hold uncertainty.
+
+{tables}
+"""
+
+
+def rst_document(configs):
+    sections = []
+    for config in configs:
+        sections.append(f"{config['label']}\n{'-' * len(config['label'])}\n\n{rst_table(config)}\n")
+    return DOCUMENT.format(tables="\n".join(sections)).rstrip("\n") + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--config", nargs=2, action="append", required=True, metavar=("LABEL", "VIEW_DIR"),
+                        help="a configuration's name in the table and its view folder")
+    parser.add_argument("--out", help="write the document here instead of printing the figures")
+    args = parser.parse_args()
+
+    problems = []
+    configs = []
+    for label, folder in args.config:
+        try:
+            configs.append(read_config(label, folder, problems))
+        except OSError as error:
+            problems.append(f"{label}: {error}")
+    if problems:
+        for problem in problems:
+            print(f"port timing table: {problem}", file=sys.stderr)
+        return 1
+
+    if args.out:
+        with open(args.out, "w") as document:
+            document.write(rst_document(configs))
+        print(f"port timing table: {args.out} written for {', '.join(label for label, _ in args.config)}")
+    else:
+        print(text_table(configs))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
