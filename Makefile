@@ -27,7 +27,8 @@ GRADE_1GHZ_VARS := GRADE=1ghz CONFIG=$(CONFIG_1GHZ) \
     LAYOUT_NETLIST=$(GRADE_1GHZ_DIR)/synth/$(TOP).v LAYOUT_SDC=constraints/1ghz/func.sdc \
     FLOW_WORK=$(abspath $(GRADE_1GHZ_DIR)/flow) CHECKS_DIR=$(GRADE_1GHZ_DIR)/checks \
     LAYOUT_CHECK_OPTIONS='--outline-of $(FLOORPLAN_DEF_OUT)' \
-    PLACED_PICTURE=$(GRADE_1GHZ_DIR)/$(TOP)_1ghz_placed.png FINAL_PICTURE=$(GRADE_1GHZ_DIR)/$(TOP)_1ghz_final.png
+    PLACED_PICTURE=$(GRADE_1GHZ_DIR)/$(TOP)_1ghz_placed.png FINAL_PICTURE=$(GRADE_1GHZ_DIR)/$(TOP)_1ghz_final.png \
+    DOC_PICTURE=doc/images/$(TOP)_1ghz.png
 
 1ghz-%:
 	$(MAKE) --no-print-directory $* $(GRADE_1GHZ_VARS)
@@ -43,6 +44,19 @@ outline-check-broken:
 	sed '0,/+ FIXED ( 35 128080 ) N ;/s//+ FIXED ( 35 128224 ) N ;/' $(GRADE_1GHZ_RESULTS)/6_final.def > $(GRADE_1GHZ_DIR)/checks/outline_broken.def
 	! python3 scripts/compare_outline.py $(FLOW_RESULTS)/6_final.def $(GRADE_1GHZ_DIR)/checks/outline_broken.def > $(GRADE_1GHZ_DIR)/checks/outline_broken.txt
 	grep -x 'FAIL pins: 0 missing, 0 extra, 1 differ' $(GRADE_1GHZ_DIR)/checks/outline_broken.txt
+
+# each SRAM's supply current in a sign-off run's drop analysis, against the straps' sizing, for the run
+# records; SIGNOFF_OUT names the run's output folder (build/signoff/full for A0, build/signoff/1ghz for the grade)
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+.PHONY: sram-straps sram-straps-broken
+sram-straps:
+	python3 scripts/sram_straps.py --def $(FLOW_RESULTS)/6_final.def --ir $(SIGNOFF_OUT)/ir
+
+# the comparison must fail when the sizing is set below the current that A0's SRAMs draw
+sram-straps-broken:
+	! python3 scripts/sram_straps.py --def $(FLOW_RESULTS)/6_final.def --ir $(SIGNOFF_OUT)/ir --sram-limit-ma 5 \
+	    > $(CHECKS_DIR)/sram_straps_broken.txt
+	grep -x 'sram straps: FAIL' $(CHECKS_DIR)/sram_straps_broken.txt
 
 # each configuration's SDCs from constraints/templates/ and the periods and margins in constraints/grades.toml
 sdc:
@@ -116,8 +130,9 @@ doc-pins: $(FINAL_DEF)
 	python3 scripts/pin_table.py $< --title "Signal pins of A0 and B0 (positions from the die's south-west corner)" > doc/pins.rst
 
 # the README's picture: the final layout picture scaled down
+DOC_PICTURE ?= doc/images/$(TOP)_a0.png
 doc-picture: $(FINAL_PICTURE)
-	convert $< -resize 640x -colors 96 PNG8:doc/images/$(TOP)_a0.png
+	convert $< -resize 640x -colors 96 PNG8:$(DOC_PICTURE)
 
 # function checks with coverage and mutants, as CI runs them
 check-function:

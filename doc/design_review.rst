@@ -243,3 +243,54 @@ the placement, routing and sign-off runs of ``runs/``.
      - A comparison of A0's and B0's supply wiring, segment by segment.
      - ``make supply-check``, and ``make supply-check-broken``, which must
        fail on a moved strap
+
+.. list-table:: Review of the 1 GHz grade's plan
+   :header-rows: 1
+   :widths: 36 9 30 25
+
+   * - case
+     - severity
+     - fix
+     - covering test or run
+   * - The allocation loop sets the worst path at 850 MHz, and a second
+       pipeline stage in it would relax 1 GHz. The testbench checks fixed
+       pipeline offsets (idle latency 6 cycles, grants 4 edges and credits 2
+       edges before delivery, a bad group's credit 4 edges after it is
+       sampled, first transfer on the fifth edge after reset), so any retiming
+       of the RTL fails it.
+     - high
+     - The grade keeps the RTL frozen at ``90cc008`` and closes the loop in
+       synthesis at 1.0 ns and in layout.
+     - the bench at 1.0 ns (``make check-design-1ghz``), and the grade's
+       sign-off, whose worst path is the loop at +76.3 ps at SS
+   * - The grade must keep A0's outline, pins, SRAM placement, grid and M7
+       reservation, while its own synthesis has more cell area (8,764.7 um2
+       against 8,676.7 um2), and the floorplan check bounds the starting
+       utilization at 46%.
+     - medium
+     - The floorplan takes A0's core size from the grade's settings and
+       reports the starting utilization (46.49%). The grade's floorplan check
+       compares the core with A0's instead of bounding the utilization, and
+       an outline comparison holds the die, rows, pins, SRAMs, blockages and
+       supply wiring to A0's.
+     - ``make 1ghz-layout-check``, ``make outline-check-1ghz``, and
+       ``make outline-check-broken``, which must fail on a moved pin; the
+       goals check of sign-off (die area)
+   * - The integration notes said that the output delay of one tile and the
+       input delay of its neighbour leave 176.5 ps of the period for the wire.
+       The sender may drive its pin up to 671.5 ps after its clock (the period
+       less 470 ps and 35 ps of uncertainty), while the receiver expects the
+       data by 530 ps, so the budgets overlap by 141.5 ps at 850 MHz and leave
+       35 ps at 1 GHz.
+     - medium
+     - The notes give the overlap and plan the link from the measured
+       clock-to-pin and pin-to-register times of each configuration and
+       corner.
+     - ``make port-timing-a0``, ``port-timing-b0``, ``port-timing-1ghz`` and
+       the Port timing document; ``make doc-port-timing-broken``
+   * - The SRAM's view has one typical power figure, with nothing for 1 GHz,
+       so the grade's power and drop would rest on the 850 MHz figure.
+     - medium
+     - The grade's limits take 2.95 mW for each SRAM, A0's 2.5 mW in
+       proportion to the clock; power and drop stay estimates.
+     - the power and IR checks of the grade's sign-off

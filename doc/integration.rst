@@ -16,12 +16,68 @@ Clocks
 ------
 
 ``clk_core`` is one clock for all tiles of a fabric, since the links are
-synchronous. The output delay of one tile and the input delay of its
-neighbour, as the constraints give them, leave 176.5 ps of the period for the
-wire between the pins and for the difference in clock arrival between the two
-tiles' port registers. The level above balances ``clk_core`` to the tiles with
-the insertion delay that the tile's timing views give, which is the mean
-arrival at the tile's registers:
+synchronous. The level above balances ``clk_core`` to the tiles with the
+insertion delay that the tile's timing views give, which is the mean arrival
+at the tile's registers.
+
+The port budgets of the constraints count from that mean arrival. With 470 ps
+of output delay, a tile may drive its output pin up to the period less 470 ps
+and the 35 ps of setup uncertainty after its clock, which is 671.5 ps at
+850 MHz and 495 ps at 1 GHz. Its neighbour's 530 ps of input delay expects the
+data by 530 ps. At 850 MHz the two budgets therefore overlap by 141.5 ps, and
+at 1 GHz they leave 35 ps, so they cannot be added up to plan a link. A link is
+planned from the measured timing of the routed ports instead, which the Port
+timing document gives for each configuration and corner. Counted from the
+``clk_core`` edge at the tile's pin, the latest clock to output pin, the
+longest input pin to register (setup included, less the register's clock
+arrival, and so negative), and what a link between two tiles of one
+configuration leaves for the wire and for the sending tile's clock arriving
+after the receiving tile's are:
+
+.. list-table:: Cell and credit ports between two tiles (ps)
+   :header-rows: 1
+
+   * - configuration
+     - corner
+     - clock to pin, latest
+     - pin to register, setup
+     - left for wire and clock arrival
+   * - A0, B0
+     - SS
+     - 363.0
+     - -43.3
+     - 821.8
+   * - A0, B0
+     - TT
+     - 263.2
+     - -45.0
+     - 923.3
+   * - A0, B0
+     - FF
+     - 206.3
+     - -40.9
+     - 976.0
+   * - 1 GHz grade
+     - SS
+     - 369.2
+     - -17.7
+     - 613.5
+   * - 1 GHz grade
+     - TT
+     - 266.6
+     - -26.8
+     - 725.1
+   * - 1 GHz grade
+     - FF
+     - 210.3
+     - -27.5
+     - 782.2
+
+The last column is the period less 35 ps of setup uncertainty, the sender's
+latest clock to pin and the receiver's pin to register. For hold, the sender's
+earliest clock to pin (160.6 ps in A0 and 159.2 ps in the grade at FF) plus the
+wire, less the same difference in clock arrival, must exceed the receiver's
+pin-to-register hold (102.9 and 97.4 ps at FF) and the hold uncertainty.
 
 .. list-table:: Mean clock arrival at the registers, from the clock pin
    :header-rows: 1
@@ -174,10 +230,11 @@ Hand-off views
      - the abstract: the outline, the signal pins on M4, M5 and M6, the supply
        pins on M9, whole-layer obstructions on M1 to M6, the tile's own M7
        shapes, and its M8 straps
-   * - ``aldhibah_rtr_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - a timing model of mode ``func`` at each corner, written in a session of
-       its own from the constraints without their driving cells, with the
-       clock insertion in every clock-to-output arc
+   * - ``aldhibah_rtr_func_ss.lib``, ``_tt.lib``, ``_ff.lib``,
+       ``aldhibah_rtr_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - a timing model of each mode at each corner, written in a session of
+       its own from the mode's constraints without their driving cells, with
+       the clock insertion in every clock-to-output arc
    * - ``aldhibah_rtr.v``, ``aldhibah_rtr_physical.v``
      - the netlist without, and with, fill, tap and decap cells
    * - ``aldhibah_rtr_ss.spef``, ``_tt.spef``, ``_ff.spef``
@@ -186,13 +243,15 @@ Hand-off views
    * - ``aldhibah_rtr_func.sdc``, ``aldhibah_rtr_shift.sdc``
      - the constraints of each mode, as the database resolves them
 
-Each model is compared with the routed database's own timing at one port pair
-(setup and hold of ``cell_in_data[0]``, clock to output of
-``cell_out_data[0]``). For A0 the largest difference was 0.37 ps (clock to
-output at SS), and setup and hold agree within 0.01 ps. The models leave out
-the crossings' ``set_max_delay`` paths, which end inside the tile, and carry
-the 5% derates in their checks but not in their clock-to-output arcs, so the
-level above applies its own derates to those.
+Each model is compared with the routed database's own timing at one port pair.
+In mode ``func`` these are setup and hold of ``cell_in_data[0]`` and clock to
+output of ``cell_out_data[0]``, and in mode ``shift`` the same figures of
+``scan_in[0]`` and ``scan_out[0]`` at the two ends of scan chain 0. For A0 the
+largest difference was 0.37 ps in ``func`` and 0.56 ps in ``shift``, both in
+clock to output at SS, and setup and hold agree within 0.01 ps. The models
+leave out the crossings' ``set_max_delay`` paths, which end inside the tile,
+and carry the 5% derates in their checks but not in their clock-to-output
+arcs, so the level above applies its own derates to those.
 
 
 Revision B0

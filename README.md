@@ -76,7 +76,7 @@ Open (weaknesses that stay listed, none of them a failing check):
   violation either; which windows a draw takes is not printed, so the
   coverage of the three draws together is not known.
 - The timing models leave out the crossings' `set_max_delay` paths, which end
-  inside the tile, and are written for mode `func` only.
+  inside the tile.
 
 ## Building and testing
 
