@@ -15,6 +15,23 @@ aldhibah_rtr,setup_slack_ns,0.198059
 aldhibah_rtr,synth_cells,63529
 aldhibah_rtr,timed_endpoints,58994
 aldhibah_rtr,wire_length_um,518038
+aldhibah_rtr_1ghz,bench_cycles,3232
+aldhibah_rtr_1ghz,bench_idle_latency_cycles,6
+aldhibah_rtr_1ghz,bench_throughput_gbps,544
+aldhibah_rtr_1ghz,cell_area_um2,11398.8
+aldhibah_rtr_1ghz,core_area_um2,23950.3
+aldhibah_rtr_1ghz,die_area_um2,24810.5
+aldhibah_rtr_1ghz,excepted_endpoints,3656
+aldhibah_rtr_1ghz,exceptions,14
+aldhibah_rtr_1ghz,hold_slack_ns,0.005229
+aldhibah_rtr_1ghz,max_delays_ns,1
+aldhibah_rtr_1ghz,period_ns,1
+aldhibah_rtr_1ghz,power_mw,75.8933
+aldhibah_rtr_1ghz,setup_slack_ns,0.076258
+aldhibah_rtr_1ghz,synth_cells,64426
+aldhibah_rtr_1ghz,throughput_gbps,640
+aldhibah_rtr_1ghz,timed_endpoints,58994
+aldhibah_rtr_1ghz,wire_length_um,529248
 aldhibah_rtr_b0,bench_cycles,2937
 aldhibah_rtr_b0,bench_idle_latency_cycles,6
 aldhibah_rtr_b0,bench_throughput_gbps,544

@@ -10,13 +10,18 @@ the output ports. The tile is built in ASAP7 at a core clock of 850 MHz, with
 a 125 MHz register port, as one flat block of 63,529 synthesized cells
 (74,420 placed) and ten SRAMs. `NUM_GROUPS` is 6 (see `doc/plan.rst`,
 Sizing). Revision B0 is a hold and transition ECO of A0's routed database.
+The 1 GHz speed grade is the same RTL synthesized and laid out again for a
+1.0 ns core clock on A0's outline, pins, SRAM placement, power grid and M7
+reservation, with B0's hold and transition margins; at ten cells a cycle it
+carries 640 Gb/s.
 
 ![Routed layout of revision A0](doc/images/aldhibah_rtr_a0.png)
 
 The picture shows the routed A0 database on M2 to M7: the ten SRAMs in
 staggered columns at the west and east edges, the crossbar's wiring across the
 middle, and the south pins of the register port, clocks and scan. It is made
-by `make final doc-picture`.
+by `make final doc-picture`; `make 1ghz-final 1ghz-doc-picture` makes the
+grade's (`doc/images/aldhibah_rtr_1ghz.png`).
 
 ## Targets and results
 
@@ -85,8 +90,10 @@ command's function checks (design, bench, coverage and mutants), the
 reference model's tests, synthesis, the layout flow through global placement,
 the early sign-off check of the placed design, the project's floorplan and
 scan checks with their failing cases, equivalence of the placed netlist with
-the RTL, the scan flush and reset checks, and the layout measures. It prints
-one line with the count of passed and failed steps.
+the RTL, the scan flush and reset checks, and the layout measures. For the
+1 GHz grade it runs the bench at 1.0 ns, the check that the SDCs match their
+generator, and synthesis, placement and the floorplan check against A0's
+outline. It prints one line with the count of passed and failed steps.
 
 | command | what it does |
 |---|---|
@@ -94,9 +101,14 @@ one line with the count of passed and failed steps.
 | `make place` | floorplan, pins, SRAMs, power grid, scan, global placement |
 | `make final` | clock trees, routing, fill, GDS and final DEF (restarts at the stage whose inputs changed) |
 | `make eco` | revision B0: the hold and transition ECO on a copy of A0's final database, to B0's GDS |
-| `make signoff` | A0 and B0 from synthesis to GDS, both whole sign-off runs and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
-| `make views-a0`, `make views-b0` | hand-off views of a revision under `build/views/` |
-| `make m7-check-a0`, `make m7-check-b0` | the abstract leaves every reserved M7 track open (`make m7-check-broken` must fail) |
+| `make 1ghz-TARGET` | TARGET (`synth`, `place`, `final`, `layout-check`, `checks`, `measure`, ...) for the 1 GHz grade, in `build/1ghz/` |
+| `make signoff` | A0, B0 and the grade from synthesis to GDS, the three whole sign-off runs and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make sdc`, `make sdc-check` | each configuration's SDCs from `constraints/templates/` and `constraints/grades.toml`, and the check that the committed ones match |
+| `make outline-check-1ghz` | the grade keeps A0's die, rows, pins, SRAMs, blockages and supply wiring (`make outline-check-broken` must fail) |
+| `make views-a0`, `make views-b0`, `make views-1ghz` | hand-off views of a configuration under `build/views/`, timing models of `func` and `shift` at each corner (`make views-compare-broken` must fail) |
+| `make m7-check-a0`, `-b0`, `-1ghz` | the abstract leaves every reserved M7 track open (`make m7-check-broken` must fail) |
+| `make port-timing-a0`, `-b0`, `-1ghz`, `make doc-port-timing` | clock-to-pin and pin-to-register times of the cell and credit ports at each corner, and `doc/port_timing.rst` (`make doc-port-timing-broken` must fail) |
+| `make sram-straps` | each SRAM's supply current in a sign-off run's drop analysis against the straps' sizing (`make sram-straps-broken` must fail) |
 | `make supply-check` | B0 keeps A0's supply wiring (`make supply-check-broken` must fail) |
 | `make eco-measure` | the layout measures of B0, hold-buffer share included |
 | `make clock-review`, `make path-report` | clock sinks and hold chains by class, and the worst allocator and crossbar paths, for the run records |
@@ -118,11 +130,12 @@ every generated file and is never committed.
 | `tb/` | the self-checking testbench, and the SRAM's simulation model in `tb/models/` |
 | `model/` | the Python reference model and its tests, and the Murphi models in `model/murphi/` |
 | `tests/` | test inputs written by the project (`tests/cases/`) and netlist benches (`tests/netlist/`) |
-| `constraints/` | SDC of the modes `func` and `shift` |
+| `constraints/` | SDC of the modes `func` and `shift` for A0 and B0, and for the grade in `constraints/1ghz/`, generated from `templates/` and `grades.toml` |
+| `designs/` | the grade's design description for the sign-off command (A0's is `design.json`) |
 | `flow/` | layout configuration and hooks: floorplan, pins, SRAMs, power grid, M7 reservation, scan, clock tree, routing |
 | `eco/` | revision B0's ECO script and constraints |
 | `scripts/` | the project's own checks and reports |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes with the pin table (`pins.rst`, generated by `make doc-pins`) |
+| `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes with the pin table (`pins.rst`, generated by `make doc-pins`) and the port timing (`port_timing.rst`, generated by `make doc-port-timing`) |
 | `runs/` | run table and run records |
