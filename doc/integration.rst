@@ -183,7 +183,7 @@ Pins
 
 Ports 0 to 4 are on the west edge and ports 5 to 9 on the east edge, in port
 order from north to south. The register port, clocks, resets and scan are on
-the south edge. The pins are the same in A0 and B0.
+the south edge. The pins are the same in A0, B0 and the 1 GHz grade.
 
 .. include:: pins.rst
 
@@ -263,3 +263,60 @@ the supply feed points and the clock insertion above hold for both. It adds
 60 cells and resizes 27 to meet a maximum transition of 100 ps
 on every net and hold with 10 ps of uncertainty, and its views replace A0's
 one for one.
+
+
+The 1 GHz grade
+---------------
+
+The grade is a third configuration of the same RTL, laid out again for a
+1.0 ns ``clk_core``. Its outline, pins and pin order, SRAM placement, supply
+grid and reserved M7 tracks are those of A0, so the pin table, the track
+positions and the supply feed points above hold for it unchanged
+(``make outline-check-1ghz``). Its logic, clock tree and views are its own,
+and its views are written by ``make views-1ghz`` under the same names.
+
+For the level above, the grade differs in timing and power:
+
+.. list-table:: What the level above takes from the grade
+   :header-rows: 1
+
+   * - item
+     - A0 and B0
+     - 1 GHz grade
+   * - ``clk_core`` period
+     - 1176.5 ps
+     - 1000 ps
+   * - ``clk_core`` mean arrival at the registers, SS, TT, FF
+     - 222.3, 164.6, 132.5 ps
+     - 220.2, 163.2, 131.5 ps
+   * - ``clk_csr`` mean arrival, SS, TT, FF
+     - 76.6, 54.7, 42.2 ps
+     - 80.4, 57.6, 44.6 ps
+   * - port registers from the mean
+     - within 6.1 ps
+     - within 7.0 ps
+   * - cell and credit port budgets
+     - 530 ps in, 470 ps out
+     - 530 ps in, 470 ps out
+   * - scan ports in ``func``
+     - 353 ps
+     - 300 ps
+   * - raw resets and crossings
+     - at most 1176.5 ps
+     - at most 1000 ps
+   * - clock uncertainty, setup and hold
+     - 35 and 5 ps (B0: 10 ps)
+     - 35 and 10 ps
+   * - power on the workload at SS (estimate)
+     - 66.3 mW
+     - 75.9 mW, 51.5 mW of it in the SRAMs
+   * - static drop from the bumps (estimate)
+     - 2.07%
+     - 2.36% (14.9 mV)
+
+The cell and credit ports keep their budgets in picoseconds, because the row
+buses' flight time does not scale with the clock, so a grade link leaves less
+of the period for the wire than an A0 link (Clocks above). A fabric runs every
+tile at one ``clk_core``, so grade tiles and A0 or B0 tiles are not mixed in
+one fabric at 1 GHz. The grade's figures are those of its recorded sign-off
+(``runs/r09_1ghz_grade.rst``).

@@ -103,5 +103,18 @@ Area is standard-cell area without the SRAMs (2,341 um2 for the ten).
      - 10,740 and 10,745
      - ``r08_release.rst``
 
+   * - 09
+     - ``63c0bbf``
+     - the 1 GHz grade on A0's outline and its whole sign-off with
+       ``--record``, SIGNOFF PASS
+     - +76.3
+     - 0
+     - +5.2 (10 ps uncertainty)
+     - 0
+     - 0 (deck)
+     - 11,399
+     - ``r09_1ghz_grade.rst``
+
 ``signoff.csv`` holds the figures that run 06 recorded for A0
-(``aldhibah_rtr``) and run 07 for B0 (``aldhibah_rtr_b0``).
+(``aldhibah_rtr``), run 07 for B0 (``aldhibah_rtr_b0``) and run 09 for the
+1 GHz grade (``aldhibah_rtr_1ghz``).
