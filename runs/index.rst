@@ -115,6 +115,19 @@ Area is standard-cell area without the SRAMs (2,341 um2 for the ten).
      - 11,399
      - ``r09_1ghz_grade.rst``
 
+   * - 10
+     - ``11d4f73``
+     - release 1.1: ``make signoff`` with ``--release`` on a fresh clone, A0
+       and the grade SIGNOFF PASS and 22 own steps passed; B0's sign-off
+       killed for lack of memory and run again on the same build
+     - +198.1 (A0), +198.0 (B0), +76.3 (grade)
+     - 0
+     - +8.0 (A0), +4.7 (B0), +5.2 (grade)
+     - 0
+     - 0 (deck)
+     - 10,740, 10,745 and 11,399
+     - ``r10_release.rst``
+
 ``signoff.csv`` holds the figures that run 06 recorded for A0
 (``aldhibah_rtr``), run 07 for B0 (``aldhibah_rtr_b0``) and run 09 for the
 1 GHz grade (``aldhibah_rtr_1ghz``).

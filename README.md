@@ -25,39 +25,51 @@ grade's (`doc/images/aldhibah_rtr_1ghz.png`).
 
 ## Targets and results
 
-This is release 1.0 of revisions A0 and B0. One run of
-`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit `d6109d6`
-rebuilt both from the RTL to GDS, the ECO included, and ended with both whole
-sign-offs in SIGNOFF PASS under the release bars (A0: 29 checks passed, B0: 30,
-each with its record compared) and the project's own ten check steps passed
-(12 of 12 steps), in 96 minutes
-(`runs/r08_release.rst`). Its final DEFs are byte-identical to those of the
-recorded runs of A0 at `458298e` (`runs/r06_recorded_signoff_head.rst`) and of
-B0 at `6bab016` (`runs/r07_b0_eco.rst`), whose figures the table gives and
-`runs/signoff.csv` holds. B0 is the hold and transition ECO on A0's routed
-database. Commits after `d6109d6` change documents and run records only.
-No item stands in a pending list, so nothing is open in either configuration.
+This is release 1.1 of revisions A0 and B0 and of the 1 GHz grade. One run of
+`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit `11d4f73`
+rebuilt all three from the RTL to GDS, the ECO included, passed the
+project's 22 own check steps, and ended with A0 (29 checks, record 18 of 18)
+and the grade (29 checks, record 19 of 19) in SIGNOFF PASS under the release
+bars, in 117 minutes. B0's sign-off in that run was killed when the three
+runs side by side used up the machine's memory, so the target counted 24 of
+25 steps. B0's whole sign-off was run again with `--release` on the same
+build in the same clone and passed too (30 checks, record 19 of 19, frozen 10 of
+10; `runs/r10_release.rst`). The final DEFs
+of A0 and B0 are byte-identical to those of release 1.0, and the grade's to
+that of its recorded run at `63c0bbf` (`runs/r09_1ghz_grade.rst`). The
+figures of A0 and B0 are those of their recorded runs
+(`runs/r06_recorded_signoff_head.rst`, `runs/r07_b0_eco.rst`), and those of
+the grade are the release run's, equal to its recorded run's;
+`runs/signoff.csv` holds the recorded figures of all three. The release
+target now starts the third sign-off 45 minutes after the other two, a change
+made after `11d4f73` that no whole release run has used yet. No item stands
+in a pending list.
 
-| target | specification | A0 | B0 | source |
-|---|---|---|---|---|
-| core clock, setup at SS | 850 MHz (1,176.5 ps), 35 ps uncertainty, 5% OCV | +198.1 ps (`func`), +328.7 ps (`shift`) | +198.0 ps (`func`), +328.7 ps (`shift`) | sign-off slack, both modes, SS/TT/FF |
-| hold at SS, TT and FF | 5 ps uncertainty in A0, 10 ps in B0 | +20.8, +14.3, +8.0 ps | +18.7, +10.4, +4.7 ps | sign-off slack |
-| max transition | 100 ps on clocks; on data 150 ps in A0, 100 ps in B0 | met, worst data pin 111.0 ps at SS | met, worst data pin 93.9 ps at SS | sign-off electrical |
-| port budgets | 530 ps in, 470 ps out; register port 4 ns | met (sdc 23 of 23) | met (sdc 23 of 23) | sign-off sdc, slack |
-| clock tree | 60 ps clock-pin slew at TT; port registers near the mean arrival | 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps; 222 ps mean arrival at SS | same tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | sign-off clocks |
-| clock insertion | under 300 ps | `clk_core` 158 to 212 ps | same tree | `make measure` |
-| SLVT share | at most 28% of cells | 1.54% | 1.55% | `make measure` |
-| outline | 24,600 to 25,000 um2, 3:2 at 46% starting utilization | 24,810.5 um2; core 189.54 x 126.36 um; 46.12% at the floorplan, 55.13% final | frozen | sign-off goals, `make measure` |
-| pins | ports 0-4 west, 5-9 east in port order; register port, clocks and scan south | met | frozen | `make layout-check`, sign-off frozen |
-| routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | 55.94% of M7 free, reserved tracks open in the abstract | 55.91% free, open | sign-off routing, `make measure`, `make m7-check-a0`/`-b0` |
-| static IR drop | 3% a rail (18.9 mV), 2.5 mW per SRAM | 2.07% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | sign-off ir |
-| DRC, LVS | no class beyond a stock block's | met | met | sign-off drc, lvs |
-| throughput | 544 Gb/s | 544.0 Gb/s | same RTL | bench, `+test=workload` |
-| idle latency | at most 8 cycles | 6 cycles | same RTL | bench, `+test=latency` |
-| cells | 63,529 planned at 6 groups (`doc/plan.rst`, Sizing) | 63,529 synthesized, 74,420 placed | 74,480 placed | sign-off size, placement |
-| power | | 66.3 mW on the workload, 45.7 mW of it in the SRAMs (estimate) | 66.3 mW (estimate) | sign-off power |
-| hold buffers | under 8% of cell area after the ECO | 3,950 cells, 3.16% | 3,962 cells, 3.17% | `make measure`, `make eco-measure` |
-| ECO size | at most 2,000 added or resized, 500 moved | | 60 added and 27 resized (87), 17 moved, 172 nets rerouted | sign-off frozen and goals |
+| target | specification | A0 | B0 | 1 GHz grade | source |
+|---|---|---|---|---|---|
+| core clock, setup at SS | 850 MHz (1,176.5 ps) in A0 and B0, 1 GHz (1,000 ps) in the grade; 35 ps uncertainty, 5% OCV | +198.1 ps (`func`), +328.7 ps (`shift`) | +198.0 ps (`func`), +328.7 ps (`shift`) | +76.3 ps (`func`), +169.4 ps (`shift`) | sign-off slack, both modes, SS/TT/FF |
+| hold at SS, TT and FF | 5 ps uncertainty in A0, 10 ps in B0 and the grade | +20.8, +14.3, +8.0 ps | +18.7, +10.4, +4.7 ps | +22.7, +13.3, +5.2 ps | sign-off slack |
+| max transition | 100 ps on clocks; on data 150 ps in A0, 100 ps in B0 and the grade | met, worst data pin 111.0 ps at SS | met, worst data pin 93.9 ps at SS | met, worst pin 84.1 ps at SS (a clock pin) | sign-off electrical |
+| port budgets | 530 ps in, 470 ps out; register port 4 ns | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | sign-off sdc, slack |
+| clock tree | 60 ps clock-pin slew at TT; port registers near the mean arrival | 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps; 222 ps mean arrival at SS | same tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | 47.5 ps slew; port skew 7.0 ps; register skew 18.3 ps; 220 ps mean arrival at SS | sign-off clocks |
+| clock insertion | under 300 ps | `clk_core` 158 to 212 ps | same tree | `clk_core` 156 to 210 ps | `make measure` |
+| SLVT share | at most 28% of cells | 1.54% | 1.55% | 2.85% | `make measure` |
+| outline | 24,600 to 25,000 um2; 3:2 at 46% starting utilization in A0, A0's outline in the grade | 24,810.5 um2; core 189.54 x 126.36 um; 46.12% at the floorplan, 55.13% final | frozen | A0's; 46.49% at the floorplan, 57.89% final | sign-off goals, `make measure`, `make outline-check-1ghz` |
+| pins | ports 0-4 west, 5-9 east in port order; register port, clocks and scan south; A0's in the grade | met | frozen | equal to A0's | `make layout-check`, sign-off frozen, `make outline-check-1ghz` |
+| routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | 55.94% of M7 free, reserved tracks open in the abstract | 55.91% free, open | 55.54% free, open | sign-off routing, `make measure`, `make m7-check-a0`/`-b0`/`-1ghz` |
+| static IR drop | 3% a rail (18.9 mV); 2.5 mW per SRAM, 2.95 mW in the grade | 2.07% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.36% (14.9 mV), estimate | sign-off ir |
+| DRC, LVS | no class beyond a stock block's | met | met | met | sign-off drc, lvs |
+| throughput | 544 Gb/s; 640 Gb/s in the grade | 544.0 Gb/s | same RTL | 640 Gb/s (ten cells a cycle at 1 GHz) | bench, `+test=workload`; sign-off goals |
+| idle latency | at most 8 cycles | 6 cycles | same RTL | 6 cycles | bench, `+test=latency` |
+| cells | 63,529 planned at 6 groups (`doc/plan.rst`, Sizing) | 63,529 synthesized, 74,420 placed | 74,480 placed | 64,426 synthesized, 81,660 placed | sign-off size, placement |
+| power | | 66.3 mW on the workload, 45.7 mW of it in the SRAMs (estimate) | 66.3 mW (estimate) | 75.9 mW at 1 GHz, 51.5 mW in the SRAMs (estimate) | sign-off power |
+| hold buffers | under 8% of cell area | 3,950 cells, 3.16% | 3,962 cells, 3.17% | 6,499 cells, 4.82% | `make measure`, `make eco-measure` |
+| ECO size | at most 2,000 added or resized, 500 moved | | 60 added and 27 resized (87), 17 moved, 172 nets rerouted | | sign-off frozen and goals |
+
+![Routed layout of the 1 GHz grade](doc/images/aldhibah_rtr_1ghz.png)
+
+The grade's routed layout (`make 1ghz-final 1ghz-doc-picture`) keeps A0's
+SRAM columns, pins and grid; its cells are placed and routed anew.
 
 ## Status
 
@@ -66,9 +78,12 @@ model, the RTL at full size with `NUM_GROUPS` = 6, the testbench (12 runs,
 100% line and branch coverage, all mutants of the default draw caught),
 constraints for `func` and `shift`, the layout flow from synthesis to GDS,
 A0 signed off at the head with its worst paths and clock review on record,
-the B0 ECO and its sign-off, the hand-off views of both revisions with the
-abstract's M7 check, the integration notes, and release 1.0 of both. The RTL
-is frozen at commit `90cc008` (`doc/plan.rst`, RTL freeze).
+the B0 ECO and its sign-off, the 1 GHz grade on A0's outline with its
+recorded sign-off and run record, the hand-off views of all three with timing
+models of `func` and `shift` at each corner and the abstract's M7 check, the
+port timing of the cell and credit ports, the integration notes with the
+corrected link budget, and release 1.1 of all three. The RTL is frozen at
+commit `90cc008` (`doc/plan.rst`, RTL freeze).
 
 Open (weaknesses that stay listed, none of them a failing check):
 - The equivalence job takes an unknown of the RTL as don't-care, because
@@ -82,6 +97,17 @@ Open (weaknesses that stay listed, none of them a failing check):
   coverage of the three draws together is not known.
 - The timing models leave out the crossings' `set_max_delay` paths, which end
   inside the tile.
+- The grade's hold at FF is +5.2 ps at sign-off, on scan links between
+  flip-flops of different leaf buffers. Flat timing at the level above can
+  read hold inside a block a few picoseconds worse than the block alone, so
+  the level above should time the grade's scan links flat.
+- The SRAM gate tap two levels up was judged at global route only
+  (`runs/r09_1ghz_grade.rst`); it was not routed or signed off.
+- The port timing is measured with ideal edges at the ports, as the timing
+  models are written; the level above adds its own drivers.
+- In the release run B0's sign-off was killed for lack of memory and passed
+  when run again on the same build; the release target's later start of the
+  third sign-off, which should avoid this, has not been through a whole run.
 
 ## Building and testing
 
