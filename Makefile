@@ -85,7 +85,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 4
 SIGNOFF_RUNS := signoff-a0 signoff-1ghz signoff-b0
 # minutes after the start at which each run begins: three runs started together peaked above the
-# machine's 47 GB in their timing checks and B0's was killed, while a third run started 50 minutes
+# machine's 47 GB in their timing checks and B0's was killed, while a third run started 44 minutes
 # after the other two fitted beside their constraint audits
 SIGNOFF_START_MIN := 0 0 45
 SIGNOFF_STEPS := sdc-check layout-check checks eco-measure supply-check supply-check-broken \
