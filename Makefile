@@ -33,6 +33,52 @@ GRADE_1GHZ_VARS := GRADE=1ghz CONFIG=$(CONFIG_1GHZ) \
 1ghz-%:
 	$(MAKE) --no-print-directory $* $(GRADE_1GHZ_VARS)
 
+# the compact derivative: A0's netlist (build/synth) laid out again on a smaller outline in build/compact.
+# make compact-TARGET runs TARGET with the derivative's constraints, folders and flow settings
+# (flow/grade_compact.mk, which alone gives its outline)
+CONFIG_COMPACT := signoff/$(TOP)_compact.toml
+COMPACT_DIR := $(BUILD)/compact
+COMPACT_RESULTS := $(abspath $(COMPACT_DIR)/flow)/results/asap7/$(TOP)/base
+COMPACT_VARS := GRADE=compact CONFIG=$(CONFIG_COMPACT) LAYOUT_SDC=constraints/compact/func.sdc \
+    FLOW_WORK=$(abspath $(COMPACT_DIR)/flow) CHECKS_DIR=$(COMPACT_DIR)/checks \
+    LAYOUT_CHECK_OPTIONS='--limits signoff/$(TOP)_compact.limits.toml --spine 24 70' SPINE_BLOCKAGE='24 70' \
+    PLACED_PICTURE=$(COMPACT_DIR)/$(TOP)_compact_placed.png FINAL_PICTURE=$(COMPACT_DIR)/$(TOP)_compact_final.png \
+    DOC_PICTURE=doc/images/$(TOP)_compact.png SCAN_CHAINS=$(COMPACT_RESULTS)/scan_chains_cts.txt
+
+compact-%:
+	$(MAKE) --no-print-directory $* $(COMPACT_VARS)
+
+# the compact's four sign-off configurations, one for each registration of the bump grid, with the feed
+# points under the pads read off its routed DEF (scripts/write_registrations.py)
+COMPACT_REGISTRATIONS := 0_0 25_0 0_25 25_25
+.PHONY: compact-registrations
+compact-registrations:
+	mkdir -p $(COMPACT_DIR)/checks
+	for r in $(COMPACT_REGISTRATIONS); do \
+	    $(MAKE) --no-print-directory compact-power-sources REGISTRATION="$${r/_/ }" > $(COMPACT_DIR)/checks/sources_$$r.txt || exit 1; \
+	done
+	python3 scripts/write_registrations.py $(foreach r,$(COMPACT_REGISTRATIONS),$(COMPACT_DIR)/checks/sources_$(r).txt)
+
+# utilization of the core and of the free side rows (the core less the spine, the SRAMs with their halos
+# and the pin-edge strips) after global placement and at the end, and the vertical routing demand across
+# the core in 4 um strips; for the run records, e.g. make compact-side-rows
+SPINE_BLOCKAGE ?= 24 50
+.PHONY: side-rows routing-demand
+side-rows:
+	python3 scripts/side_rows.py --regions $(PLACED_DEF) $(PLACED_DEF) $(FINAL_DEF) --lef $(CHECK_LEFS)
+
+routing-demand:
+	python3 scripts/routing_demand.py $(FINAL_DEF) --lef $(CHECK_LEFS) --spine $(SPINE_BLOCKAGE)
+
+# the compact's floorplan check must fail on A0's floorplan, whose die lies outside the compact's window
+.PHONY: compact-layout-check-broken
+compact-layout-check-broken:
+	mkdir -p $(COMPACT_DIR)/checks
+	! python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF_OUT) --config flow/config.mk \
+	    --limits signoff/$(TOP)_compact.limits.toml --lef $(CHECK_LEFS) > $(COMPACT_DIR)/checks/floorplan_broken.txt
+	grep -E '^FAIL die 192.240 x 129.060 um = 24810.5 um2, outside 19450.0 to 19850.0 um2' \
+	    $(COMPACT_DIR)/checks/floorplan_broken.txt
+
 # the grade keeps A0's die, rows, pins, SRAM placement, blockages and supply wiring
 .PHONY: outline-check-1ghz outline-check-broken sdc sdc-check
 outline-check-1ghz:
@@ -76,24 +122,29 @@ check-design-1ghz:
 clean:
 	rm -rf $(BUILD)/*
 
-# release: A0, B0 (the ECO included) and the 1 GHz grade rebuilt to GDS, the three whole sign-offs and the
-# project's own checks; every step runs, and the summary line counts them. SIGNOFF_FLAGS=--release for a
-# release run. A whole run spends most of its time in two single-threaded constraint audits, so the three
-# configurations run side by side at 4 threads each, with the own checks beside them
+# release: A0, B0 (the ECO included), the 1 GHz grade and the compact derivative rebuilt to GDS, the four
+# whole sign-offs, the compact's drop at its other three bump registrations and the project's own checks;
+# every step runs, and the summary line counts them. SIGNOFF_FLAGS=--release for a release run. A whole run
+# spends most of its time in two single-threaded constraint audits, so the runs go side by side at 4
+# threads each, with the own checks beside them
 CONFIG_B0 := signoff/$(TOP)_b0.toml
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 4
-SIGNOFF_RUNS := signoff-a0 signoff-1ghz signoff-b0
-# minutes after the start at which each run begins: three runs started together peaked above the
-# machine's 47 GB in their timing checks and B0's was killed, while a third run started 44 minutes
-# after the other two fitted beside their constraint audits
-SIGNOFF_START_MIN := 0 0 45
+SIGNOFF_RUNS := signoff-a0 signoff-1ghz signoff-b0 signoff-compact signoff-compact-x25y0 signoff-compact-x0y25 \
+    signoff-compact-x25y25
+# minutes after the start at which each run begins. Release 1.1 measured the memory: three runs started
+# together peaked above the machine's 47 GB in their timing checks and B0's was killed, while a third run
+# started 45 minutes after the other two, once they had left their timing checks, left 5.8 GB free. A
+# fourth whole run therefore starts only when the third has left its timing checks too, and the three
+# drop runs, which time nothing, when the fourth has
+SIGNOFF_START_MIN := 0 0 45 90 135 135 135
 SIGNOFF_STEPS := sdc-check layout-check checks eco-measure supply-check supply-check-broken \
-    1ghz-layout-check 1ghz-checks outline-check-1ghz outline-check-broken \
-    views-a0 views-b0 views-1ghz views-compare-broken m7-check-a0 m7-check-b0 m7-check-1ghz m7-check-broken \
-    port-timing-a0 port-timing-b0 port-timing-1ghz doc-port-timing-broken
+    1ghz-layout-check 1ghz-checks outline-check-1ghz outline-check-broken compact-layout-check compact-checks \
+    views-a0 views-b0 views-1ghz views-compact views-compare-broken \
+    m7-check-a0 m7-check-b0 m7-check-1ghz m7-check-compact m7-check-broken \
+    port-timing-a0 port-timing-b0 port-timing-1ghz port-timing-compact doc-port-timing-broken
 
-.PHONY: signoff-a0 signoff-b0 signoff-1ghz
+.PHONY: signoff-a0 signoff-b0 signoff-1ghz signoff-compact signoff-compact-x25y0 signoff-compact-x0y25 signoff-compact-x25y25
 
 signoff-a0:
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
@@ -104,9 +155,17 @@ signoff-b0:
 signoff-1ghz:
 	signoff run $(CONFIG_1GHZ) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/1ghz
 
+signoff-compact:
+	signoff run $(CONFIG_COMPACT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/compact
+
+# the compact's drop at the other three registrations of the bump grid, each with its own output folder
+signoff-compact-%:
+	signoff run signoff/compact/registration_$*.toml --only ir -j 2 --out $(BUILD)/signoff/compact-ir-$*
+
 signoff: final
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory 1ghz-final
+	$(MAKE) --no-print-directory compact-final
 	mkdir -p $(BUILD)/signoff
 	@set -- $(SIGNOFF_START_MIN); for run in $(SIGNOFF_RUNS); do \
 	    rm -f $(BUILD)/signoff/$$run.rc; \
@@ -134,6 +193,12 @@ signoff: final
 doc-pins: $(FINAL_DEF)
 	python3 scripts/pin_table.py $< --title "Signal pins of A0 and B0 (positions from the die's south-west corner)" > doc/pins.rst
 
+# the compact derivative's pin table, from its routed DEF
+.PHONY: doc-pins-compact
+doc-pins-compact:
+	python3 scripts/pin_table.py $(COMPACT_RESULTS)/6_final.def \
+	    --title "Signal pins of the compact derivative (positions from the die's south-west corner)" > doc/pins_compact.rst
+
 # the README's picture: the final layout picture scaled down
 DOC_PICTURE ?= doc/images/$(TOP)_a0.png
 doc-picture: $(FINAL_PICTURE)
@@ -149,7 +214,8 @@ placed-netlist-eqcheck: $(PLACED_NETLIST)
 
 # the test command: every step runs, and the summary line counts them
 CI_STEPS := check-function check-design-1ghz model-test sdc-check synth place early layout-check layout-check-cases \
-    placed-netlist-eqcheck checks 1ghz-place 1ghz-layout-check
+    placed-netlist-eqcheck checks 1ghz-place 1ghz-layout-check compact-place compact-layout-check \
+    compact-layout-check-broken
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \

@@ -294,3 +294,45 @@ the placement, routing and sign-off runs of ``runs/``.
      - The grade's limits take 2.95 mW for each SRAM, A0's 2.5 mW in
        proportion to the clock; power and drop stay estimates.
      - the power and IR checks of the grade's sign-off
+
+.. list-table:: Review of the compact derivative's plan
+   :header-rows: 1
+   :widths: 36 9 30 25
+
+   * - case
+     - severity
+     - fix
+     - covering test or run
+   * - A0's registration of the 50 um bump grid holds for every tile only if
+       the array steps by multiples of 50 um: 200 x 150 um for A0's die and, at
+       the same registration, for the compact's too, so 24 tiles would take
+       720,000 um2 either way. The compact is planned for an array step of
+       about 175 x 125 um, at which a tile sees four registrations (offsets of
+       0 or 25 um in x and in y; at one of them VDD and VSS swap).
+     - high
+     - The plan states the step exactly on the M7, M9 and M8 grids
+       (175.04 x 125.04 um), the feed points of each registration are written
+       from the routed DEF into a sign-off configuration each, and the mesh
+       was chosen from a drop analysis at all four registrations (M7 straps
+       every 4 groups).
+     - ``make compact-drop-floorplan``; the drop check of the compact's whole
+       sign-off at (0, 0) and ``signoff run ... --only ir`` of
+       ``signoff/compact/registration_*.toml`` at the other three, each
+       within 3% per rail (run record 11)
+   * - At 58% the free side rows, without the spine (held at 50%), the SRAMs'
+       halos and the half-density strips, end at 76% to 80% against A0's 54%.
+     - medium
+     - The spine's density is set from its measured routing demand (70%, as
+       in the rows beside it), and the scan chains are stitched again by clock
+       leaf, which removes most scan-link hold buffers; the side rows are
+       measured after global placement and at the end.
+     - ``make compact-side-rows`` (74.7% after global placement, 72.1% at the
+       end, against A0's 57.1% and 58.4% by the same script),
+       ``make compact-routing-demand`` and the global-route overflow (run
+       record 11)
+   * - A pin band is a fifth of the die's edge (23.06 um), not of the core's.
+     - low
+     - The pin script and the floorplan check both take the band from the
+       die's height, so each port's 148 pins lie within 23.058 um of die
+       edge.
+     - ``make compact-layout-check`` (pins in their bands and in order)

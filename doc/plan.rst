@@ -650,3 +650,207 @@ synthesis to GDS and a whole sign-off run in which every check of the design
 passed. A0 measured 3,943 hold buffers, 3.18% of the cell area. A later RTL
 change needs a reason from a report, a review or a failing test, and the
 reason is recorded with the change.
+
+
+Compact derivative
+------------------
+
+The switch is built from 24 tiles, so the tile's area sets most of its die.
+The compact derivative ``aldhibah_rtr_compact`` lays A0's netlist out again on
+an outline a fifth smaller, with the hold and transition margins of revision
+B0 (10 ps of hold uncertainty on every clock and mode, 100 ps of transition on
+clock and data). The RTL (frozen at ``90cc008``, 6 groups), the clocks, the port
+budgets and the synthesis are A0's: the derivative takes A0's synthesized
+netlist as it stands (63,529 cells), so there is no second synthesis.
+
+Outline
+~~~~~~~
+
+The netlist holds 8,705.9 um2 of cells and 2,340.8 um2 of SRAMs at the
+floorplan, 11,046.7 um2 in all. At 58.1% the core needs 19,013 um2; as a 3:2
+rectangle of whole rows and sites that is 417 rows (112.590 um) by 3,128 sites
+(168.912 um), 19,017.8 um2, aspect 1.5002, and a starting utilization of
+58.09% (58.66% with the taps). Five rows of pin margin on every side give a die
+of 171.612 x 115.290 um, 19,785.1 um2, 79.7% of A0's 24,810.5 um2. The core
+size stands in one place, the derivative's flow settings
+(``flow/grade_compact.mk``), and the floorplan script builds rows, sites and
+die from it.
+
+Regions and SRAMs
+~~~~~~~~~~~~~~~~~
+
+The data flow is A0's: each port's pins, port registers, ingress and SRAM lie
+in its band on its own side, the read data run to the crossbar spine at the
+middle, and each output's data run back to its edge. The regions therefore
+keep A0's order from the edges inwards, each found by the scripts from the
+netlist (SRAMs by their ingress instance, port registers by tracing from the
+ports):
+
+.. list-table:: Regions across the core, west side (the east side mirrors it)
+   :header-rows: 1
+
+   * - region
+     - from x (um, core)
+     - to x (um, core)
+   * - port registers of each band, at half density
+     - 0
+     - about 5
+   * - rows with taps and the ingress logic
+     - 0
+     - 16.2
+   * - outer SRAM column (ports 0, 2, 4) with its 1.5 um halo
+     - 16.2
+     - 24.6
+   * - rows between the columns, with the outer column's pin strip
+     - 24.6
+     - 40.8
+   * - inner SRAM column (ports 1, 3)
+     - 40.8
+     - 49.1
+   * - rows with the inner column's pin strip, the allocator's and ingress logic
+     - 49.1
+     - 72.5
+   * - crossbar spine, 24 um at the middle
+     - 72.5
+     - 96.5
+
+A band is a fifth of the die's edge, 115.290 / 5 = 23.058 um, and an SRAM is
+28 um high, so an SRAM centred on its band overhangs it by 2.5 um at each end.
+The two staggered columns of a side take ports 0, 2 and 4 and ports 1 and 3 as
+in A0, so the SRAMs of one column stand about two bands apart and leave 14.2
+to 14.3 um between them. The columns overlap in height by 4.9 to 8.8 um (A0: 3 to
+6 um): port 0's SRAM is flush with the north core edge (85.920 to 113.920 um
+from the die's south edge) and port 1's spans 66.720 to 94.720 um. Where they overlap, the outer column's pin edge faces the inner
+column across 16.2 um, more than the 10 um that the 208 pins need to escape,
+and a 4 um strip before each pin edge is held at half density for the hold
+buffers of the SRAM inputs.
+
+Pins
+~~~~
+
+The pins keep A0's edges, order and layers: ports 0 to 4 on the west and 5 to
+9 on the east, north to south, each port's 148 pins in its band of 23.058 um,
+alternating between M4 and M6, so 0.1558 um apart and 0.3116 um on each layer
+(6.5 M4 tracks or 4.9 M6 tracks between pins of one layer; A0: 0.341 um). The
+register port, clocks, resets and scan stay on M5 at the middle of the south
+edge, 64 pins 0.48 um apart, from 70.686 to 100.926 um. The band is a fifth of
+the die's edge, not of the core's (22.518 um), since the pins stand on the die
+edge, and the floorplan check holds each pin to the band that the die gives.
+
+Crossbar spine
+~~~~~~~~~~~~~~
+
+A0's spine is 24 um wide at half density, sized from an estimate of 780 nets
+running along it. The derivative's spine is set from the routing demand measured on a routed
+layout with A0's spine (``make compact-routing-demand``, 4 um strips across the
+core; trial 1 of run record 11): the signal wires take 22% to 28% of the
+vertical tracks (M3, M5 and the free two thirds of M7) over the whole central
+64 um, and the six strips of the spine take 24.7%, no more than the centre rows
+beside it, which end 59% to 72% full of cells. The demand does not call for a
+lower density in the spine than beside it, and half density there only pushed
+cells into the side rows (77.8% after global placement). The spine is kept at
+A0's 24 um, where the crossbar's cells gather, at 70% density: the side rows
+then end at 74.7% after global placement and 72.1% at the end, with the same
+global-route overflow (run record 11).
+
+M7 reservation
+~~~~~~~~~~~~~~
+
+A third of the M7 tracks stays reserved as in A0, in groups of 8 of every 24
+from the first track in the core, over the die's full height: 880 of the 2,640
+tracks over the core. The M7 straps that join M6 to M8 stay in the middle of
+the free groups; the derivative puts one for each rail every 4 groups
+(6.144 um) instead of every 8, as the drop analysis below asks.
+
+Array step and bump registrations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level above runs a bump grid of 50 um for each rail, VDD and VSS offset by
+half a pitch in both directions. A0's registration, VSS at (50m, 50n) and VDD
+at (25 + 50m, 25 + 50n) um from the core's south-west corner, holds for every
+tile only if the array steps by multiples of 50 um: 200 x 150 um for A0's die,
+and at that registration for the derivative's too, so that 24 tiles would take
+720,000 um2 either way. The derivative is planned for an array step of
+175.04 x 125.04 um. The x step is a whole number of M7 tracks (2,735 of 64 nm)
+and of M9 tracks (2,188 of 80 nm), so the reserved M7 groups and the M9 straps
+of every tile line up with those of its neighbours; the y step is a whole number
+of M8 tracks (1,563 of 80 nm). The die leaves 3.43 um and 9.75 um between
+tiles. Six columns by four rows take 1,050.24 x 500.16 um, 525,300 um2, 73% of
+the 720,000 um2 of the 50 um step.
+
+With that step the bump grid moves by 175.04 mod 50 = 25.04 um from one column
+to the next and by 25.04 um from one row to the next, so a tile sees one of four
+registrations: the grid offset by (dx, dy) with dx and dy each 0 or 25 um,
+within 0.2 um over six columns and four rows. At (25, 25) VDD and VSS trade
+places. A bump feeds every strap of its rail whose centre line lies under its
+16 um pad, and the count of bumps that feed a strap changes with the
+registration:
+
+.. list-table:: Bumps that feed the derivative's M9 straps at each registration
+   :header-rows: 1
+
+   * - registration (dx, dy)
+     - VDD bumps
+     - VSS bumps
+   * - (0, 0), A0's
+     - 6
+     - 12
+   * - (25, 0)
+     - 8
+     - 12
+   * - (0, 25)
+     - 9
+     - 8
+   * - (25, 25)
+     - 12
+     - 8
+
+At A0's registration the core holds 6 VDD and 12 VSS bumps (A0: 12 and 12) at
+1.26 times A0's power density (the same power over 19,017.8 um2 of core against
+23,950.3 um2), so VDD there is fed by half of A0's bumps at a quarter more
+current per area. Each registration is a separate sign-off configuration with
+its own feed points (``make compact-registrations``).
+
+Mesh
+~~~~
+
+The mesh was chosen from a drop analysis of the floorplan's grid at all four
+registrations (``make compact-drop-floorplan``, ``flow/drop_floorplan.tcl``):
+the legalized placement's cells draw currents scaled to A0's signed-off power
+on the workload (4.57 mW for each SRAM, 2.5 mW of it counted by the
+specification, and 20.6 mW of logic), fed at the M9 points under each bump's
+pad. This analysis read 1.71% for A0, whose sign-off read 2.07%, and 2.53% for
+the first compact layout, whose sign-off read 2.85% at A0's registration; it
+reads about 0.85 to 0.9 of sign-off and ranks the candidates.
+
+.. list-table:: Worst drop over the four registrations, floorplan analysis (estimate)
+   :header-rows: 1
+
+   * - mesh
+     - worst drop
+     - at
+   * - A0's: M8 and M9 straps of 1.6 um every 5.4 um for each rail, M7 straps every 8 groups
+     - 2.53%
+     - VDD, (0, 0)
+   * - M8 and M9 straps of 2.0 um, M7 every 8 groups
+     - 2.15%
+     - VDD, (0, 0)
+   * - 1.6 um, M7 every 4 groups
+     - 2.02%
+     - VDD, (0, 0)
+   * - 1.6 um, M7 every 2 groups
+     - 1.84%
+     - VDD, (0, 0)
+   * - 2.0 um, M7 every 4 groups
+     - 1.65%
+     - VDD, (0, 0)
+
+The worst point lies at the east SRAMs, farthest from the VDD bumps at A0's
+registration. Straps of 2.0 um on M8 and M9 are the layers' widest, and at a
+width of 1 um or more the technology asks 1.0 um between straps of that run
+length, which 2.0 um straps in the 5.4 um pitch (0.7 um apart) do not give; they
+are ruled out. The current from M8 reaches M6 only through the M7 straps, which
+were the narrow point: one for each rail every 4 groups takes the worst drop
+from 2.53% to 2.02% for about 5 of the 16 free tracks in every second group.
+Every 2 groups would gain another 0.18% for a strap in every group; the
+derivative takes every 4 groups.

@@ -13,8 +13,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+# MESH_STRAP_WIDTH sets the width of the M8 and M9 straps within the same 5.4 um pitch (default 1.6 um)
+set mesh_width [expr {[info exists ::env(MESH_STRAP_WIDTH)] ? $::env(MESH_STRAP_WIDTH) : 1.6}]
+set mesh_spacing [expr {2.7 - $mesh_width}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch 5.4 -offset 1.0
 
 # M7 joins M6 to M8 only, and keeps off the reserved tracks (8 in every 24 from the first track in
 # the core): each strap is centred on a track in the middle of the 16 free ones of a group, VDD and
@@ -29,8 +32,10 @@ set first [expr {ceil(($core_x0 - $origin) / $step)}]
 set group_pitch [expr {24 * $step}]
 set m7_width 0.288
 set m7_centre [expr {$origin + ($first + 16) * $step}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch [expr {8 * $group_pitch}] \
-  -spacing [expr {4 * $group_pitch - $m7_width}] -offset [expr {$m7_centre - $core_x0}]
+# M7_STRAP_GROUPS sets the strap pitch of each rail in groups of 24 tracks (default 8), VDD and VSS half of it apart
+set m7_groups [expr {[info exists ::env(M7_STRAP_GROUPS)] ? $::env(M7_STRAP_GROUPS) : 8}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch [expr {$m7_groups * $group_pitch}] \
+  -spacing [expr {$m7_groups / 2 * $group_pitch - $m7_width}] -offset [expr {$m7_centre - $core_x0}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -6,9 +6,11 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 
 # crossbar spine
-# about 780 nets run along the spine, so it is 24 um wide at half density to leave tracks for them
-set spine_width 24.0
-create_blockage -max_density 50 -region [list \
+# about 780 nets run along the spine, so it is 24 um wide at half density to leave tracks for them;
+# a configuration sets its own from the spine's measured demand (SPINE_WIDTH in um, SPINE_DENSITY in %)
+set spine_width [expr {[info exists ::env(SPINE_WIDTH)] ? $::env(SPINE_WIDTH) : 24.0}]
+set spine_density [expr {[info exists ::env(SPINE_DENSITY)] ? $::env(SPINE_DENSITY) : 50}]
+create_blockage -max_density $spine_density -region [list \
   [expr {$middle - $spine_width / 2.0}] $core_y0 [expr {$middle + $spine_width / 2.0}] $core_y1]
 
 source [file join [file dirname [info script]] clock_domains.tcl]

@@ -127,11 +127,23 @@ if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS)} {
   puts "post cts: $held port buffers held, [llength $added] added ([join $added {, }])"
 }
 
+# scan chains by clock leaf (SCAN_RESTITCH=1): flow/scan_restitch.tcl
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+}
+
 # timing with the tree
 # the constraints are read again, so that the port budgets count from the mean arrival of the tree
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
+# cells sized down off the critical paths (RECOVER_AREA=1): the slack beyond RECOVER_AREA_SETUP_MARGIN ps
+# is given for area and power before the repair, which then restores setup and builds hold
+if {[info exists ::env(RECOVER_AREA)] && $::env(RECOVER_AREA)} {
+  repair_timing -recover_power 100 -setup_margin $::env(RECOVER_AREA_SETUP_MARGIN)
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

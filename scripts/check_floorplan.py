@@ -5,6 +5,7 @@ import argparse
 import pathlib
 import re
 import sys
+import tomllib
 
 from utilization import core_box, read_def, read_lef_sizes, utilization
 
@@ -253,7 +254,7 @@ def reserved_share(design, core, rects):
     return blocked / len(tracks)
 
 
-def check_blockages(check, design, sizes):
+def check_blockages(check, design, sizes, spine_width=SPINE_WIDTH_UM, spine_density=SPINE_DENSITY_PCT):
     print("blockages")
     units = design["units"]
     core = core_box(design, sizes)
@@ -268,13 +269,13 @@ def check_blockages(check, design, sizes):
         if "PLACEMENT" in words and "PARTIAL" in words:
             density = float(words[words.index("PARTIAL") + 1])
             width = (x1 - x0) / units
-            if (abs((x0 + x1) / 2.0 - middle) <= units and abs(width - SPINE_WIDTH_UM) <= 1.0
-                    and abs(density - SPINE_DENSITY_PCT) < 0.5 and y0 <= core[1] and y1 >= core[3]):
+            if (abs((x0 + x1) / 2.0 - middle) <= units and abs(width - spine_width) <= 1.0
+                    and abs(density - spine_density) < 0.5 and y0 <= core[1] and y1 >= core[3]):
                 spine = True
         if "LAYER" in words and words[words.index("LAYER") + 1] == "M7":
             if y0 <= core[1] and y1 >= core[3]:
                 m7_rects.append((x0, x1))
-    check.expect(spine, f"no partial blockage of {SPINE_DENSITY_PCT:.0f}% and {SPINE_WIDTH_UM} um over the middle of the core")
+    check.expect(spine, f"no partial blockage of {spine_density:.0f}% and {spine_width} um over the middle of the core")
     clashes = 0
     for words in design["sections"].get("SPECIALNETS", []):
         for index, word in enumerate(words[:-6]):
@@ -305,6 +306,26 @@ def check_outline(check, figures, stage):
                f"aspect {aspect:.4f}")
     check.note(f"cells {figures['cells']:.1f}, taps {figures['taps']:.1f}, macros {figures['macros']:.1f} um2, "
                f"utilization {figures['utilization_pct']:.2f}% ({figures['utilization_without_taps_pct']:.2f}% without taps)")
+
+
+def check_die_window(check, design, figures, limits_path):
+    """The die's area within the limits' die_area_um2 goal, and the starting utilization that the outline gives."""
+    goals = [goal for goal in tomllib.loads(pathlib.Path(limits_path).read_text()).get("goal", [])
+             if goal.get("figure") == "die_area_um2"]
+    if not check.expect(len(goals) == 1, f"{limits_path} has {len(goals)} die_area_um2 goals, expected one"):
+        return
+    low, high = goals[0].get("min"), goals[0].get("max")
+    if not check.expect(low is not None and high is not None, f"{limits_path}: the die_area_um2 goal lacks a bound"):
+        return
+    die = design["die"]
+    units = design["units"]
+    width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    area = width * height
+    check.expect(low <= area <= high, f"die {width:.3f} x {height:.3f} um = {area:.1f} um2, outside {low} to {high} um2")
+    check.note(f"die {width:.3f} x {height:.3f} um = {area:.1f} um2, window {low} to {high} um2 ({limits_path})")
+    check.note(f"starting utilization {figures['utilization_without_taps_pct']:.2f}% without taps "
+               f"({figures['utilization_pct']:.2f}% with taps) of {figures['cells'] + figures['macros']:.1f} um2 "
+               f"of cells and SRAMs")
 
 
 def synchronizer_instances(rtl):
@@ -376,9 +397,17 @@ def main():
     parser.add_argument("--rtl", default=str(pathlib.Path(__file__).resolve().parent.parent / "rtl"),
                         help="folder of the RTL, for the synchronizer instances")
     parser.add_argument("--only", choices=["pins", "settings"], help="judge one part of a fragment")
+    parser.add_argument("--spine", type=float, nargs=2, metavar=("WIDTH", "DENSITY"),
+                        default=[SPINE_WIDTH_UM, SPINE_DENSITY_PCT],
+                        help="width (um) and density (%%) of the spine's partial blockage; default A0's")
+    parser.add_argument("--limits", metavar="TOML",
+                        help="limits whose die_area_um2 goal bounds the die; the starting utilization is then "
+                             "reported, not bounded")
     parser.add_argument("--outline-of", metavar="DEF",
                         help="floorplan whose core and die this one keeps; its utilization is then reported, not bounded")
     args = parser.parse_args()
+    if args.limits and args.outline_of:
+        parser.error("--limits and --outline-of are two ways of judging the outline: give one")
 
     check = Check()
     sizes = read_lef_sizes(args.lef)
@@ -394,7 +423,9 @@ def main():
     if args.only is None:
         figures = utilization(floorplan, sizes)
         check_outline(check, figures, "floorplan")
-        if args.outline_of:
+        if args.limits:
+            check_die_window(check, floorplan, figures, args.limits)
+        elif args.outline_of:
             reference = utilization(read_def(args.outline_of), sizes)
             for key in ("core_width", "core_height", "core_area"):
                 check.expect(abs(figures[key] - reference[key]) < 1e-6,
@@ -410,7 +441,7 @@ def main():
         placed = read_def(args.placed)
         check_outline(check, utilization(placed, sizes), "placed")
         check_macros(check, placed, sizes, settings)
-        check_blockages(check, placed, sizes)
+        check_blockages(check, placed, sizes, *args.spine)
         if args.chains:
             check_chains(check, args.chains, placed, args.rtl)
 
