@@ -22,7 +22,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts grt route final layout-picture layout-report layout-stage-report power-sources early \
+.PHONY: floorplan place cts grt route final layout-picture layout-report layout-stage-report power-sources drop-floorplan early \
     layout-check layout-check-cases
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
@@ -38,7 +38,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 # the flow does not follow its hooks, so a changed script starts the layout again at its own stage
 FLOORPLAN_SCRIPTS := $(if $(GRADE),flow/grade_$(GRADE).mk) flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/m7_reserve.tcl
 PLACE_SCRIPTS := flow/clock_domains.tcl flow/scan_swap.tcl flow/placement.tcl flow/scan_stitch.tcl flow/detail_place.tcl
-CTS_SCRIPTS := flow/cts.tcl flow/post_cts.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl
 ROUTE_SCRIPTS := $(wildcard flow/route*.tcl)
 FINAL_SCRIPTS := flow/layer_rc.tcl
 
@@ -141,7 +141,18 @@ layout-stage-report:
 	    $(if $(filter 6_final,$(REPORT_STAGE)),REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef) > /dev/null
 	grep -E '^($(REPORT_STAGE):|class )' $(FLOW_LOGS)/$(REPORT_STAGE)_report.log
 
+# static drop of the floorplan's grid at the four registrations of the bump grid, with the currents of the
+# legalized placement (flow/drop_floorplan.tcl); DROP_SRAM_MW is each SRAM's power and DROP_LOGIC_MW the
+# logic's, at the slow corner on the workload, as sign-off read them for A0
+DROP_SRAM_MW ?= 4.57
+DROP_LOGIC_MW ?= 20.6
+drop-floorplan: place
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/drop_floorplan.tcl) RUN_LOG_NAME_STEM=3_drop_floorplan \
+	    DROP_SRAM_MW=$(DROP_SRAM_MW) DROP_LOGIC_MW=$(DROP_LOGIC_MW) DROP_OUT=$(FLOW_REPORTS)/drop_floorplan > /dev/null
+	grep '^drop floorplan' $(FLOW_LOGS)/3_drop_floorplan.log
+
 # supply feed points of the sign-off drop analysis, from the final layout, for [power] in the configuration
 power-sources:
-	SOURCES_LEFS="$(PICTURE_LEFS)" SOURCES_DEF=$(FINAL_DEF) \
-	    openroad -exit -no_init -threads 4 flow/power_sources.tcl 2>&1 | grep '^sources'
+	REGISTRATION="$(REGISTRATION)" SOURCES_LEFS="$(PICTURE_LEFS)" SOURCES_DEF=$(FINAL_DEF) \
+	    openroad -exit -no_init -threads 4 flow/power_sources.tcl 2>&1 | grep -E '^(sources|# V)'

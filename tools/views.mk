@@ -9,6 +9,7 @@ VIEW_A0 := VIEW_NAME=a0 VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_CONSTRAINTS=con
 VIEW_B0 := VIEW_NAME=b0 VIEW_DB=$(abspath $(BUILD)/eco/results/asap7/$(TOP)/b0/6_final.odb) VIEW_CONSTRAINTS=eco \
     VIEW_SDC_SOURCED=constraints
 VIEW_1GHZ = VIEW_NAME=1ghz VIEW_DB=$(GRADE_1GHZ_RESULTS)/6_final.odb VIEW_CONSTRAINTS=constraints/1ghz
+VIEW_COMPACT = VIEW_NAME=compact VIEW_DB=$(COMPACT_RESULTS)/6_final.odb VIEW_CONSTRAINTS=constraints/compact
 VIEW_NAME ?= a0
 VIEW_DB ?= $(FLOW_RESULTS)/6_final.odb
 VIEW_CONSTRAINTS ?= constraints
@@ -54,8 +55,9 @@ VIEW_FILES = $(VIEW_DIR)/$(TOP).gds $(VIEW_LAYOUT_FILES) $(VIEW_SPEFS) $(VIEW_MO
 VIEW_PORT_LOGS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
     $(VIEW_DIR)/ports_model_$(mode)_$(corner).log $(VIEW_DIR)/ports_routed_$(mode)_$(corner).log))
 
-.PHONY: views-a0 views-b0 views-1ghz m7-check-a0 m7-check-b0 m7-check-1ghz m7-check-broken views views-compare \
-    m7-check m7-check-fails views-compare-broken port-timing-a0 port-timing-b0 port-timing-1ghz port-timing \
+.PHONY: views-a0 views-b0 views-1ghz views-compact m7-check-a0 m7-check-b0 m7-check-1ghz m7-check-compact \
+    m7-check-broken views views-compare m7-check m7-check-fails views-compare-broken port-timing-a0 port-timing-b0 \
+    port-timing-1ghz port-timing-compact port-timing \
     doc-port-timing doc-port-timing-broken
 
 views-a0:
@@ -67,6 +69,9 @@ views-b0:
 views-1ghz:
 	time $(MAKE) --no-print-directory views $(VIEW_1GHZ)
 
+views-compact:
+	time $(MAKE) --no-print-directory views $(VIEW_COMPACT)
+
 m7-check-a0:
 	time $(MAKE) --no-print-directory m7-check $(VIEW_A0)
 
@@ -75,6 +80,9 @@ m7-check-b0:
 
 m7-check-1ghz:
 	time $(MAKE) --no-print-directory m7-check $(VIEW_1GHZ)
+
+m7-check-compact:
+	time $(MAKE) --no-print-directory m7-check $(VIEW_COMPACT)
 
 # the check must fail on an abstract of A0 written with the tool's default merge distance
 m7-check-broken:
@@ -194,6 +202,9 @@ port-timing-b0:
 port-timing-1ghz:
 	time $(MAKE) --no-print-directory port-timing $(VIEW_1GHZ)
 
+port-timing-compact:
+	time $(MAKE) --no-print-directory port-timing $(VIEW_COMPACT)
+
 PORT_TIMING_LOGS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/port_timing_$(corner).log)
 
 port-timing: $(PORT_TIMING_LOGS) $(VIEW_DIR)/$(TOP)_func.sdc
@@ -204,10 +215,11 @@ $(VIEW_DIR)/port_timing_%.log: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_SDC_COPIES) scri
 	    $(VIEW_LAYPNR) scripts/port_timing.tcl > $@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-# the integration table of all three configurations
-PORT_TIMING_CONFIGS := --config A0 $(BUILD)/views/a0 --config B0 $(BUILD)/views/b0 --config '1 GHz grade' $(BUILD)/views/1ghz
+# the integration table of all four configurations
+PORT_TIMING_CONFIGS := --config A0 $(BUILD)/views/a0 --config B0 $(BUILD)/views/b0 --config '1 GHz grade' $(BUILD)/views/1ghz \
+    --config compact $(BUILD)/views/compact
 
-doc-port-timing: port-timing-a0 port-timing-b0 port-timing-1ghz
+doc-port-timing: port-timing-a0 port-timing-b0 port-timing-1ghz port-timing-compact
 	python3 scripts/port_timing_table.py $(PORT_TIMING_CONFIGS) --out doc/port_timing.rst
 
 # the table must not be written from a log that lacks a figure
