@@ -63,12 +63,16 @@ compact-registrations:
 # and the pin-edge strips) after global placement and at the end, and the vertical routing demand across
 # the core in 4 um strips; for the run records, e.g. make compact-side-rows
 SPINE_BLOCKAGE ?= 24 50
-.PHONY: side-rows routing-demand
+.PHONY: side-rows routing-demand congestion-map
 side-rows:
 	python3 scripts/side_rows.py --regions $(PLACED_DEF) $(PLACED_DEF) $(FINAL_DEF) --lef $(CHECK_LEFS)
 
 routing-demand:
 	python3 scripts/routing_demand.py $(FINAL_DEF) --lef $(CHECK_LEFS) --spine $(SPINE_BLOCKAGE)
+
+# the congested cells of the global route after placement, as a map in 6 um tiles
+congestion-map:
+	python3 scripts/congestion_map.py $(FLOW_REPORTS)/3_congestion.rpt --def $(FLOORPLAN_DEF_OUT) --tile 6
 
 # the compact's floorplan check must fail on A0's floorplan, whose die lies outside the compact's window
 .PHONY: compact-layout-check-broken
