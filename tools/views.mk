@@ -217,7 +217,7 @@ $(VIEW_DIR)/port_timing_%.log: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_SDC_COPIES) scri
 
 # the integration table of all four configurations
 PORT_TIMING_CONFIGS := --config A0 $(BUILD)/views/a0 --config B0 $(BUILD)/views/b0 --config '1 GHz grade' $(BUILD)/views/1ghz \
-    --config compact $(BUILD)/views/compact
+    --config 'compact derivative' $(BUILD)/views/compact
 
 doc-port-timing: port-timing-a0 port-timing-b0 port-timing-1ghz port-timing-compact
 	python3 scripts/port_timing_table.py $(PORT_TIMING_CONFIGS) --out doc/port_timing.rst
