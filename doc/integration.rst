@@ -198,7 +198,9 @@ rail, with the VDD and VSS grids offset by half a pitch in both directions.
 The tile's own drop check feeds each rail at these points, with VDD bumps at
 (25 + 50m, 25 + 50n) um and VSS bumps at (50m, 50n) um from the core's
 south-west corner, each taken as the points of its rail's M9 straps under a
-16 um pad. The mesh's drop grows with the square of the pitch, so a coarser
+16 um pad. That registration holds for every tile of an array only if the
+array steps by a multiple of 50 um each way, 200 x 150 um for A0's die of
+192.240 x 129.060 um, and A0, B0 and the grade are signed off at it alone. The mesh's drop grows with the square of the pitch, so a coarser
 pitch would give most of the tile's budget to the mesh, and a finer one gains
 little.
 
@@ -320,3 +322,98 @@ of the period for the wire than an A0 link (Clocks above). A fabric runs every
 tile at one ``clk_core``, so grade tiles and A0 or B0 tiles are not mixed in
 one fabric at 1 GHz. The grade's figures are those of its recorded sign-off
 (``runs/r09_1ghz_grade.rst``).
+
+
+The compact derivative
+----------------------
+
+The derivative is A0's netlist and clocks on a smaller outline, with B0's hold
+and transition margins. Its views are written by ``make views-compact`` under
+the same names, and its constraints are ``constraints/compact/``. Its die is
+171.612 x 115.290 um (19,785.1 um2, 79.7% of A0's), with the core at
+(1.350, 1.350) to (170.262, 113.940) um.
+
+The pins keep A0's edges, order and layers, each port in a band of a fifth of
+the die's height (23.058 um), so they stand 0.156 um apart and 0.312 um on
+each of M4 and M6. The register port, clocks, resets and scan lie on M5 at the
+middle of the south edge, from 70.686 to 100.926 um. The positions are those
+of the derivative's own pin table.
+
+.. include:: pins_compact.rst
+
+A third of the M7 tracks stays reserved: 880 tracks in 110 groups of 8, the
+first from x = 1.360 to 1.808 um and the last from 168.784 to 169.232 um,
+1.536 um apart, free over the die's full height (``make m7-check-compact``).
+
+The derivative is planned for an array step of 175.04 x 125.04 um, a whole
+number of M7 and M9 tracks in x and of M8 tracks in y, which leaves 3.43 um and
+9.75 um between dies. With a 50 um bump grid each tile then sees one of four
+registrations, the grid offset from A0's by 0 or 25 um in x and in y (within
+0.2 um over six columns and four rows). At (25, 25) VDD and VSS trade places.
+The level above places the grid as it likes, and the tile is signed off at all
+four:
+
+.. list-table:: The derivative's static drop at each registration (sign-off, estimate)
+   :header-rows: 1
+
+   * - registration (dx, dy)
+     - VDD and VSS bumps that feed the tile
+     - VDD
+     - VSS
+   * - (0, 0), A0's
+     - 6, 12
+     - 2.40%
+     - 1.30%
+   * - (25, 0)
+     - 8, 12
+     - 1.75%
+     - 1.37%
+   * - (0, 25)
+     - 9, 8
+     - 2.37%
+     - 1.47%
+   * - (25, 25)
+     - 12, 8
+     - 1.76%
+     - 1.51%
+
+The feed points of each registration are in ``signoff/aldhibah_rtr_compact.toml``
+(A0's registration) and ``signoff/compact/registration_*.toml``. The mesh is
+A0's on M8 and M9, with M7 straps between M6 and M8 every 6.144 um for each
+rail instead of every 12.288 um.
+
+.. list-table:: What the level above takes from the derivative
+   :header-rows: 1
+
+   * - item
+     - A0 and B0
+     - compact derivative
+   * - die
+     - 192.240 x 129.060 um
+     - 171.612 x 115.290 um
+   * - array step for A0's bump registration
+     - 200 x 150 um
+     - 200 x 150 um, or 175.04 x 125.04 um at four registrations
+   * - ``clk_core`` mean arrival at the registers, SS, TT, FF
+     - 222.3, 164.6, 132.5 ps
+     - 214.5, 158.0, 126.5 ps
+   * - port registers from the mean
+     - within 6.1 ps
+     - within 6.7 ps
+   * - cell and credit port budgets
+     - 530 ps in, 470 ps out
+     - 530 ps in, 470 ps out
+   * - clock uncertainty, setup and hold
+     - 35 and 5 ps (B0: 10 ps)
+     - 35 and 10 ps
+   * - maximum transition
+     - 150 ps on data (B0: 100 ps)
+     - 100 ps
+   * - power on the workload at SS (estimate)
+     - 66.3 mW
+     - 66.3 mW, 45.6 mW of it in the SRAMs
+
+The port timing of the derivative at each corner is in the Port timing
+document; at SS its links leave 796.7 ps for the wire against A0's 821.8 ps.
+The figures are those of its recorded sign-off (``runs/r11_compact.rst``).
+

@@ -820,8 +820,10 @@ the legalized placement's cells draw currents scaled to A0's signed-off power
 on the workload (4.57 mW for each SRAM, 2.5 mW of it counted by the
 specification, and 20.6 mW of logic), fed at the M9 points under each bump's
 pad. This analysis read 1.71% for A0, whose sign-off read 2.07%, and 2.53% for
-the first compact layout, whose sign-off read 2.85% at A0's registration; it
-reads about 0.85 to 0.9 of sign-off and ranks the candidates.
+the first compact layout, whose sign-off read 2.85% at A0's registration. On
+the chosen mesh it reads 0.76 to 1.05 of sign-off's figure for each rail and
+registration, so it ranks the candidates and sign-off judges the layout
+(run record 11).
 
 .. list-table:: Worst drop over the four registrations, floorplan analysis (estimate)
    :header-rows: 1

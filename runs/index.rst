@@ -128,6 +128,20 @@ Area is standard-cell area without the SRAMs (2,341 um2 for the ten).
      - 10,740, 10,745 and 11,399
      - ``r10_release.rst``
 
+   * - 11
+     - ``1bdc766``
+     - the compact derivative, A0's netlist on a 3:2 outline a fifth smaller,
+       and its whole sign-off with ``--record``, SIGNOFF PASS; its drop at
+       the other three bump registrations with ``--only ir``, each within 3%
+     - +200.5
+     - 0
+     - +7.2 (10 ps uncertainty)
+     - 0
+     - 0 (deck)
+     - 11,074
+     - ``r11_compact.rst``
+
 ``signoff.csv`` holds the figures that run 06 recorded for A0
-(``aldhibah_rtr``), run 07 for B0 (``aldhibah_rtr_b0``) and run 09 for the
-1 GHz grade (``aldhibah_rtr_1ghz``).
+(``aldhibah_rtr``), run 07 for B0 (``aldhibah_rtr_b0``), run 09 for the
+1 GHz grade (``aldhibah_rtr_1ghz``) and run 11 for the compact derivative
+(``aldhibah_rtr_compact``).

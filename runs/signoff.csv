@@ -49,3 +49,19 @@ aldhibah_rtr_b0,setup_slack_ns,0.198013
 aldhibah_rtr_b0,synth_cells,63529
 aldhibah_rtr_b0,timed_endpoints,58994
 aldhibah_rtr_b0,wire_length_um,518115
+aldhibah_rtr_compact,bench_cycles,2937
+aldhibah_rtr_compact,bench_idle_latency_cycles,6
+aldhibah_rtr_compact,bench_throughput_gbps,544
+aldhibah_rtr_compact,cell_area_um2,11073.7
+aldhibah_rtr_compact,core_area_um2,19017.8
+aldhibah_rtr_compact,die_area_um2,19785.1
+aldhibah_rtr_compact,excepted_endpoints,3656
+aldhibah_rtr_compact,exceptions,14
+aldhibah_rtr_compact,hold_slack_ns,0.007237
+aldhibah_rtr_compact,max_delays_ns,1.1765
+aldhibah_rtr_compact,period_ns,1.1765
+aldhibah_rtr_compact,power_mw,66.3265
+aldhibah_rtr_compact,setup_slack_ns,0.200516
+aldhibah_rtr_compact,synth_cells,63529
+aldhibah_rtr_compact,timed_endpoints,58994
+aldhibah_rtr_compact,wire_length_um,473627

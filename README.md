@@ -13,7 +13,10 @@ Sizing). Revision B0 is a hold and transition ECO of A0's routed database.
 The 1 GHz speed grade is the same RTL synthesized and laid out again for a
 1.0 ns core clock on A0's outline, pins, SRAM placement, power grid and M7
 reservation, with B0's hold and transition margins; at ten cells a cycle it
-carries 640 Gb/s.
+carries 640 Gb/s. The compact derivative is A0's netlist laid out again on a
+3:2 outline a fifth smaller (19,785.1 um2 against 24,810.5 um2), with B0's
+margins, and is signed off at the four registrations of the bump grid that a
+tighter array step gives.
 
 ![Routed layout of revision A0](doc/images/aldhibah_rtr_a0.png)
 
@@ -21,7 +24,9 @@ The picture shows the routed A0 database on M2 to M7: the ten SRAMs in
 staggered columns at the west and east edges, the crossbar's wiring across the
 middle, and the south pins of the register port, clocks and scan. It is made
 by `make final doc-picture`; `make 1ghz-final 1ghz-doc-picture` makes the
-grade's (`doc/images/aldhibah_rtr_1ghz.png`).
+grade's (`doc/images/aldhibah_rtr_1ghz.png`) and `make compact-final
+compact-doc-picture` the compact derivative's
+(`doc/images/aldhibah_rtr_compact.png`).
 
 ## Targets and results
 
@@ -45,26 +50,35 @@ target now starts the third sign-off 45 minutes after the other two, a change
 made after `11d4f73` that no whole release run has used yet. No item stands
 in a pending list.
 
-| target | specification | A0 | B0 | 1 GHz grade | source |
-|---|---|---|---|---|---|
-| core clock, setup at SS | 850 MHz (1,176.5 ps) in A0 and B0, 1 GHz (1,000 ps) in the grade; 35 ps uncertainty, 5% OCV | +198.1 ps (`func`), +328.7 ps (`shift`) | +198.0 ps (`func`), +328.7 ps (`shift`) | +76.3 ps (`func`), +169.4 ps (`shift`) | sign-off slack, both modes, SS/TT/FF |
-| hold at SS, TT and FF | 5 ps uncertainty in A0, 10 ps in B0 and the grade | +20.8, +14.3, +8.0 ps | +18.7, +10.4, +4.7 ps | +22.7, +13.3, +5.2 ps | sign-off slack |
-| max transition | 100 ps on clocks; on data 150 ps in A0, 100 ps in B0 and the grade | met, worst data pin 111.0 ps at SS | met, worst data pin 93.9 ps at SS | met, worst pin 84.1 ps at SS (a clock pin) | sign-off electrical |
-| port budgets | 530 ps in, 470 ps out; register port 4 ns | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | sign-off sdc, slack |
-| clock tree | 60 ps clock-pin slew at TT; port registers near the mean arrival | 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps; 222 ps mean arrival at SS | same tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | 47.5 ps slew; port skew 7.0 ps; register skew 18.3 ps; 220 ps mean arrival at SS | sign-off clocks |
-| clock insertion | under 300 ps | `clk_core` 158 to 212 ps | same tree | `clk_core` 156 to 210 ps | `make measure` |
-| SLVT share | at most 28% of cells | 1.54% | 1.55% | 2.85% | `make measure` |
-| outline | 24,600 to 25,000 um2; 3:2 at 46% starting utilization in A0, A0's outline in the grade | 24,810.5 um2; core 189.54 x 126.36 um; 46.12% at the floorplan, 55.13% final | frozen | A0's; 46.49% at the floorplan, 57.89% final | sign-off goals, `make measure`, `make outline-check-1ghz` |
-| pins | ports 0-4 west, 5-9 east in port order; register port, clocks and scan south; A0's in the grade | met | frozen | equal to A0's | `make layout-check`, sign-off frozen, `make outline-check-1ghz` |
-| routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | 55.94% of M7 free, reserved tracks open in the abstract | 55.91% free, open | 55.54% free, open | sign-off routing, `make measure`, `make m7-check-a0`/`-b0`/`-1ghz` |
-| static IR drop | 3% a rail (18.9 mV); 2.5 mW per SRAM, 2.95 mW in the grade | 2.07% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.36% (14.9 mV), estimate | sign-off ir |
-| DRC, LVS | no class beyond a stock block's | met | met | met | sign-off drc, lvs |
-| throughput | 544 Gb/s; 640 Gb/s in the grade | 544.0 Gb/s | same RTL | 640 Gb/s (ten cells a cycle at 1 GHz) | bench, `+test=workload`; sign-off goals |
-| idle latency | at most 8 cycles | 6 cycles | same RTL | 6 cycles | bench, `+test=latency` |
-| cells | 63,529 planned at 6 groups (`doc/plan.rst`, Sizing) | 63,529 synthesized, 74,420 placed | 74,480 placed | 64,426 synthesized, 81,660 placed | sign-off size, placement |
-| power | | 66.3 mW on the workload, 45.7 mW of it in the SRAMs (estimate) | 66.3 mW (estimate) | 75.9 mW at 1 GHz, 51.5 mW in the SRAMs (estimate) | sign-off power |
-| hold buffers | under 8% of cell area | 3,950 cells, 3.16% | 3,962 cells, 3.17% | 6,499 cells, 4.82% | `make measure`, `make eco-measure` |
-| ECO size | at most 2,000 added or resized, 500 moved | | 60 added and 27 resized (87), 17 moved, 172 nets rerouted | | sign-off frozen and goals |
+The compact derivative's figures are those of its whole sign-off with
+`--record` on a clean checkout of `1bdc766`, which ended in SIGNOFF PASS
+(28 checks, 56 minutes), and of its drop at the other three bump
+registrations (`signoff run signoff/compact/registration_*.toml --only ir`),
+each within 3% (`runs/r11_compact.rst`). A0, B0 and the grade, rebuilt with
+every script that the derivative changed, keep their release-1.1 DEFs byte
+for byte. Release 1.2, the four configurations in one `make signoff` run
+with `--release`, has not been run at this commit.
+
+| target | specification | A0 | B0 | 1 GHz grade | compact derivative | source |
+|---|---|---|---|---|---|---|
+| core clock, setup at SS | 850 MHz (1,176.5 ps) in A0 and B0, 1 GHz (1,000 ps) in the grade; 35 ps uncertainty, 5% OCV | +198.1 ps (`func`), +328.7 ps (`shift`) | +198.0 ps (`func`), +328.7 ps (`shift`) | +76.3 ps (`func`), +169.4 ps (`shift`) | +200.5 ps (`func`), +320.7 ps (`shift`) | sign-off slack, both modes, SS/TT/FF |
+| hold at SS, TT and FF | 5 ps uncertainty in A0, 10 ps in B0, the grade and the compact | +20.8, +14.3, +8.0 ps | +18.7, +10.4, +4.7 ps | +22.7, +13.3, +5.2 ps | +26.1, +14.8, +7.2 ps | sign-off slack |
+| max transition | 100 ps on clocks; on data 150 ps in A0, 100 ps in B0, the grade and the compact | met, worst data pin 111.0 ps at SS | met, worst data pin 93.9 ps at SS | met, worst pin 84.1 ps at SS (a clock pin) | met, worst data pin 91.4 ps at SS | sign-off electrical |
+| port budgets | 530 ps in, 470 ps out; register port 4 ns | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | sign-off sdc, slack |
+| clock tree | 60 ps clock-pin slew at TT; port registers near the mean arrival | 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps; 222 ps mean arrival at SS | same tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | 47.5 ps slew; port skew 7.0 ps; register skew 18.3 ps; 220 ps mean arrival at SS | 49.1 ps slew; port skew 5.1 ps; 214.5 ps mean arrival at SS | sign-off clocks |
+| clock insertion | under 300 ps | `clk_core` 158 to 212 ps | same tree | `clk_core` 156 to 210 ps | `clk_core` 159 to 212 ps | `make measure` |
+| SLVT share | at most 28% of cells | 1.54% | 1.55% | 2.85% | 1.57% | `make measure` |
+| outline | 24,600 to 25,000 um2; 3:2 at 46% starting utilization in A0, A0's outline in the grade; 19,450 to 19,850 um2, 3:2, in the compact | 24,810.5 um2; core 189.54 x 126.36 um; 46.12% at the floorplan, 55.13% final | frozen | A0's; 46.49% at the floorplan, 57.89% final | 19,785.1 um2 (window 19,450 to 19,850); core 168.912 x 112.590 um; 58.09% at the floorplan, 71.11% final | sign-off goals, `make measure`, `make outline-check-1ghz` |
+| pins | ports 0-4 west, 5-9 east in port order; register port, clocks and scan south; A0's in the grade | met | frozen | equal to A0's | A0's edges, order and layers, bands of 23.058 um | `make layout-check`, sign-off frozen, `make outline-check-1ghz` |
+| routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | 55.94% of M7 free, reserved tracks open in the abstract | 55.91% free, open | 55.54% free, open | 53.33% free, open | sign-off routing, `make measure`, `make m7-check-a0`/`-b0`/`-1ghz` |
+| static IR drop | 3% a rail (18.9 mV); 2.5 mW per SRAM, 2.95 mW in the grade; the compact at four bump registrations | 2.07% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.36% (14.9 mV), estimate | 2.40% (15.1 mV) at A0's registration; 1.75%, 2.37%, 1.76% at the other three; estimate | sign-off ir |
+| DRC, LVS | no class beyond a stock block's | met | met | met | met | sign-off drc, lvs |
+| throughput | 544 Gb/s; 640 Gb/s in the grade | 544.0 Gb/s | same RTL | 640 Gb/s (ten cells a cycle at 1 GHz) | 544 Gb/s | bench, `+test=workload`; sign-off goals |
+| idle latency | at most 8 cycles | 6 cycles | same RTL | 6 cycles | 6 cycles | bench, `+test=latency` |
+| cells | 63,529 planned at 6 groups (`doc/plan.rst`, Sizing) | 63,529 synthesized, 74,420 placed | 74,480 placed | 64,426 synthesized, 81,660 placed | A0's netlist (63,529), 78,571 placed | sign-off size, placement |
+| power | | 66.3 mW on the workload, 45.7 mW of it in the SRAMs (estimate) | 66.3 mW (estimate) | 75.9 mW at 1 GHz, 51.5 mW in the SRAMs (estimate) | 66.3 mW, 45.6 mW in the SRAMs (estimate) | sign-off power |
+| hold buffers | under 8% of cell area | 3,950 cells, 3.16% | 3,962 cells, 3.17% | 6,499 cells, 4.82% | 4,367 cells, 3.52% | `make measure`, `make eco-measure` |
+| ECO size | at most 2,000 added or resized, 500 moved | | 60 added and 27 resized (87), 17 moved, 172 nets rerouted |  | | sign-off frozen and goals |
 
 ![Routed layout of the 1 GHz grade](doc/images/aldhibah_rtr_1ghz.png)
 
@@ -82,7 +96,10 @@ the B0 ECO and its sign-off, the 1 GHz grade on A0's outline with its
 recorded sign-off and run record, the hand-off views of all three with timing
 models of `func` and `shift` at each corner and the abstract's M7 check, the
 port timing of the cell and credit ports, the integration notes with the
-corrected link budget, and release 1.1 of all three. The RTL is frozen at
+corrected link budget, and release 1.1 of all three. The compact derivative
+on a 3:2 outline a fifth smaller, with its plan and review, its recorded
+sign-off, its drop at all four bump registrations, its views, port timing and
+pin table, and its placement and floorplan check in CI. The RTL is frozen at
 commit `90cc008` (`doc/plan.rst`, RTL freeze).
 
 Open (weaknesses that stay listed, none of them a failing check):
@@ -108,6 +125,14 @@ Open (weaknesses that stay listed, none of them a failing check):
 - In the release run B0's sign-off was killed for lack of memory and passed
   when run again on the same build; the release target's later start of the
   third sign-off, which should avoid this, has not been through a whole run.
+- The compact derivative's bump registrations are analysed at offsets of
+  exactly 0 and 25 um; with the planned array step a tile sees them within
+  0.2 um, which was not analysed. The drop analysis at the floorplan that
+  chose its mesh reads 0.76 to 1.05 of sign-off's figures and stands for no
+  sign-off.
+- The compact's area measures were each judged on one layout with one
+  placement seed, and the 426 more hold buffers that came with the M7 straps
+  every 4 groups were not traced to a cause (`runs/r11_compact.rst`).
 
 ## Building and testing
 
@@ -119,7 +144,10 @@ scan checks with their failing cases, equivalence of the placed netlist with
 the RTL, the scan flush and reset checks, and the layout measures. For the
 1 GHz grade it runs the bench at 1.0 ns, the check that the SDCs match their
 generator, and synthesis, placement and the floorplan check against A0's
-outline. It prints one line with the count of passed and failed steps.
+outline. For the compact derivative, which takes A0's netlist, it runs the
+placement and the floorplan check with the die window, and that check on A0's
+floorplan, which must fail. It prints one line with the count of passed and
+failed steps.
 
 | command | what it does |
 |---|---|
@@ -128,12 +156,15 @@ outline. It prints one line with the count of passed and failed steps.
 | `make final` | clock trees, routing, fill, GDS and final DEF (restarts at the stage whose inputs changed) |
 | `make eco` | revision B0: the hold and transition ECO on a copy of A0's final database, to B0's GDS |
 | `make 1ghz-TARGET` | TARGET (`synth`, `place`, `final`, `layout-check`, `checks`, `measure`, ...) for the 1 GHz grade, in `build/1ghz/` |
-| `make signoff` | A0, B0 and the grade from synthesis to GDS, the three whole sign-off runs and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make compact-TARGET` | TARGET (`place`, `final`, `layout-check`, `checks`, `measure`, `drop-floorplan`, `side-rows`, `routing-demand`, `congestion-map`, `clock-review`, ...) for the compact derivative, in `build/compact/`, from A0's netlist |
+| `make compact-registrations` | the compact's four sign-off configurations with the feed points of each bump registration, from its routed DEF |
+| `make signoff-compact-x25y0`, `-x0y25`, `-x25y25` | the compact's drop at the other three registrations (`signoff run ... --only ir`) |
+| `make signoff` | A0, B0, the grade and the compact derivative from synthesis to GDS, the four whole sign-off runs, the compact's three drop runs and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
 | `make sdc`, `make sdc-check` | each configuration's SDCs from `constraints/templates/` and `constraints/grades.toml`, and the check that the committed ones match |
 | `make outline-check-1ghz` | the grade keeps A0's die, rows, pins, SRAMs, blockages and supply wiring (`make outline-check-broken` must fail) |
-| `make views-a0`, `make views-b0`, `make views-1ghz` | hand-off views of a configuration under `build/views/`, timing models of `func` and `shift` at each corner (`make views-compare-broken` must fail) |
-| `make m7-check-a0`, `-b0`, `-1ghz` | the abstract leaves every reserved M7 track open (`make m7-check-broken` must fail) |
-| `make port-timing-a0`, `-b0`, `-1ghz`, `make doc-port-timing` | clock-to-pin and pin-to-register times of the cell and credit ports at each corner, and `doc/port_timing.rst` (`make doc-port-timing-broken` must fail) |
+| `make views-a0`, `make views-b0`, `make views-1ghz`, `make views-compact` | hand-off views of a configuration under `build/views/`, timing models of `func` and `shift` at each corner (`make views-compare-broken` must fail) |
+| `make m7-check-a0`, `-b0`, `-1ghz`, `-compact` | the abstract leaves every reserved M7 track open (`make m7-check-broken` must fail) |
+| `make port-timing-a0`, `-b0`, `-1ghz`, `-compact`, `make doc-port-timing` | clock-to-pin and pin-to-register times of the cell and credit ports at each corner, and `doc/port_timing.rst` (`make doc-port-timing-broken` must fail) |
 | `make sram-straps` | each SRAM's supply current in a sign-off run's drop analysis against the straps' sizing (`make sram-straps-broken` must fail) |
 | `make supply-check` | B0 keeps A0's supply wiring (`make supply-check-broken` must fail) |
 | `make eco-measure` | the layout measures of B0, hold-buffer share included |
@@ -156,12 +187,12 @@ every generated file and is never committed.
 | `tb/` | the self-checking testbench, and the SRAM's simulation model in `tb/models/` |
 | `model/` | the Python reference model and its tests, and the Murphi models in `model/murphi/` |
 | `tests/` | test inputs written by the project (`tests/cases/`) and netlist benches (`tests/netlist/`) |
-| `constraints/` | SDC of the modes `func` and `shift` for A0 and B0, and for the grade in `constraints/1ghz/`, generated from `templates/` and `grades.toml` |
-| `designs/` | the grade's design description for the sign-off command (A0's is `design.json`) |
+| `constraints/` | SDC of the modes `func` and `shift` for A0 and B0, for the grade in `constraints/1ghz/` and for the compact derivative in `constraints/compact/`, generated from `templates/` and `grades.toml` |
+| `designs/` | the design descriptions of the grade and the compact derivative for the sign-off command (A0's is `design.json`) |
 | `flow/` | layout configuration and hooks: floorplan, pins, SRAMs, power grid, M7 reservation, scan, clock tree, routing |
 | `eco/` | revision B0's ECO script and constraints |
 | `scripts/` | the project's own checks and reports |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes with the pin table (`pins.rst`, generated by `make doc-pins`) and the port timing (`port_timing.rst`, generated by `make doc-port-timing`) |
+| `signoff/` | sign-off configurations, locked limits and open items; the compact's common part and its other registrations in `signoff/compact/` |
+| `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes with the pin tables (`pins.rst` and `pins_compact.rst`, generated by `make doc-pins` and `make doc-pins-compact`) and the port timing (`port_timing.rst`, generated by `make doc-port-timing`) |
 | `runs/` | run table and run records |
