@@ -136,12 +136,15 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 4
 SIGNOFF_RUNS := signoff-a0 signoff-1ghz signoff-b0 signoff-compact signoff-compact-x25y0 signoff-compact-x0y25 \
     signoff-compact-x25y25
-# minutes after the start at which each run begins. Release 1.1 measured the memory: three runs started
-# together peaked above the machine's 47 GB in their timing checks and B0's was killed, while a third run
-# started 45 minutes after the other two, once they had left their timing checks, left 5.8 GB free. A
-# fourth whole run therefore starts only when the third has left its timing checks too, and the three
-# drop runs, which time nothing, when the fourth has
-SIGNOFF_START_MIN := 0 0 45 90 135 135 135
+# when each run begins: not before its minute after the start, and only while fewer runs than its cap are
+# still running. Release 1.1 measured the memory: three whole runs started together peaked above the
+# machine's 47 GB in their timing checks and B0's was killed, while a third started 45 minutes after the
+# other two, once they had left their timing checks, fitted. A whole run of the compact derivative took
+# 11.5 GB in its constraint audits and more in its timing checks (run record 11), so the fourth whole run
+# waits until one of the first three has ended, and the three drop runs, which time nothing, until at most
+# two whole runs are left
+SIGNOFF_START_MIN := 0 0 45 46 135 135 135
+SIGNOFF_CAP := 9 9 9 3 3 3 3
 SIGNOFF_STEPS := sdc-check layout-check checks eco-measure supply-check supply-check-broken \
     1ghz-layout-check 1ghz-checks outline-check-1ghz outline-check-broken compact-layout-check compact-checks \
     views-a0 views-b0 views-1ghz views-compact views-compare-broken \
@@ -171,11 +174,18 @@ signoff: final
 	$(MAKE) --no-print-directory 1ghz-final
 	$(MAKE) --no-print-directory compact-final
 	mkdir -p $(BUILD)/signoff
-	@set -- $(SIGNOFF_START_MIN); for run in $(SIGNOFF_RUNS); do \
-	    rm -f $(BUILD)/signoff/$$run.rc; \
-	    ( sleep $$(($$1 * 60)); $(MAKE) --no-print-directory $$run > $(BUILD)/signoff/$$run.log 2>&1; \
-	      echo $$? > $(BUILD)/signoff/$$run.rc ) & \
-	    shift; \
+	rm -f $(BUILD)/signoff/*.running $(BUILD)/signoff/*.rc
+	@set -- $(SIGNOFF_START_MIN); caps=($(SIGNOFF_CAP)); index=0; for run in $(SIGNOFF_RUNS); do \
+	    cap=$${caps[$$index]}; \
+	    ( sleep $$(($$1 * 60)); \
+	      while [ $$(ls $(BUILD)/signoff/*.running 2>/dev/null | wc -l) -ge $$cap ]; do sleep 30; done; \
+	      echo "$$run starts at $$(date +%T)" > $(BUILD)/signoff/$$run.running; \
+	      $(MAKE) --no-print-directory $$run > $(BUILD)/signoff/$$run.log 2>&1; \
+	      echo $$? > $(BUILD)/signoff/$$run.rc; \
+	      cat $(BUILD)/signoff/$$run.running >> $(BUILD)/signoff/schedule.log; \
+	      echo "$$run ends at $$(date +%T)" >> $(BUILD)/signoff/schedule.log; \
+	      rm -f $(BUILD)/signoff/$$run.running ) & \
+	    shift; index=$$((index + 1)); \
 	done; \
 	passed=0; failed=0; missed=""; \
 	for step in $(SIGNOFF_STEPS); do \
