@@ -743,15 +743,15 @@ Crossbar spine
 A0's spine is 24 um wide at half density, sized from an estimate of 780 nets
 running along it. The derivative's spine is set from the routing demand measured on a routed
 layout with A0's spine (``make compact-routing-demand``, 4 um strips across the
-core; trial 1 of run record 11): the signal wires take 22% to 28% of the
+core; layout 1 of run record 11): the signal wires take 22% to 28% of the
 vertical tracks (M3, M5 and the free two thirds of M7) over the whole central
 64 um, and the six strips of the spine take 24.7%, no more than the centre rows
 beside it, which end 59% to 72% full of cells. The demand does not call for a
 lower density in the spine than beside it, and half density there only pushed
 cells into the side rows (77.8% after global placement). The spine is kept at
 A0's 24 um, where the crossbar's cells gather, at 70% density: the side rows
-then end at 74.7% after global placement and 72.1% at the end, with the same
-global-route overflow (run record 11).
+then end at 74.7% after global placement and 72.1% at the end, and the
+placement's global route overflows by 5 tracks either way (run record 11).
 
 M7 reservation
 ~~~~~~~~~~~~~~

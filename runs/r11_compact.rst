@@ -111,7 +111,9 @@ same figures. Each measure is judged by what it gained:
   no more than the rows beside it (``make compact-routing-demand``). At 70%
   the spine holds 54% of cells after global placement (40% at 50%), the free
   side rows fall from 77.8% to 74.7% and end at 71.7% against 72.6%, and the
-  cell area falls by 17.7 um2, with the same global-route overflow.
+  cell area falls by 17.7 um2. The placement's global route overflows by 5
+  tracks either way (the flow's count), and the global route after the tree
+  by 6 tracks against 4, which the detailed router clears.
 - M7 straps every 4 groups. The drop analysis at the floorplan put the worst
   point of every registration at the east SRAMs, fed from M8 through M7 straps
   12.3 um apart for each rail. One strap every 6.1 um took the sign-off drop at
@@ -330,7 +332,8 @@ them), SLVT 1.57% of cells (limit 28%), and 53.33% of the M7 tracks over the
 core are left free (limit a third; 63.75% free of signal wires).
 
 The global route of the placement (``make compact-congestion-map``) found 23
-congested cells with 24 tracks of overflow, all horizontal: at the allocator
+congested cells, whose congestion adds up to 24 tracks (10 tracks of usage
+over capacity by the flow's count), all horizontal: at the allocator
 beside the spine's west edge at mid height, and at the inner SRAMs' pin edges
 (A0: 6 cells, 6 tracks). The global route after the tree ends with no
 overflow at 34.8% of the resources used, and the detailed route with no
