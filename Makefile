@@ -151,7 +151,9 @@ SIGNOFF_STEPS := sdc-check layout-check checks eco-measure supply-check supply-c
     m7-check-a0 m7-check-b0 m7-check-1ghz m7-check-compact m7-check-broken \
     port-timing-a0 port-timing-b0 port-timing-1ghz port-timing-compact doc-port-timing-broken
 
-.PHONY: signoff-a0 signoff-b0 signoff-1ghz signoff-compact signoff-compact-x25y0 signoff-compact-x0y25 signoff-compact-x25y25
+# the drop runs come from a pattern rule, which make skips for a phony target, so only the whole runs are
+# phony here
+.PHONY: signoff-a0 signoff-b0 signoff-1ghz signoff-compact
 
 signoff-a0:
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
@@ -196,7 +198,8 @@ signoff: final
 	wait; \
 	for run in $(SIGNOFF_RUNS); do \
 	    echo "== $$run"; tail -n 1 $(BUILD)/signoff/$$run.log; \
-	    if [ "$$(cat $(BUILD)/signoff/$$run.rc 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	    if [ "$$(cat $(BUILD)/signoff/$$run.rc 2>/dev/null)" = 0 ] \
+	        && tail -n 1 $(BUILD)/signoff/$$run.log | grep -Eq '^SIGNOFF (PASS|PARTIAL) '; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); missed="$$missed $$run"; fi; \
 	done; \
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
