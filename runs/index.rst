@@ -141,6 +141,19 @@ Area is standard-cell area without the SRAMs (2,341 um2 for the ten).
      - 11,074
      - ``r11_compact.rst``
 
+   * - 12
+     - ``828b0d7``
+     - release 1.2: ``make signoff`` with ``--release`` on a fresh clone, the
+       four configurations SIGNOFF PASS and 27 own steps passed; the compact's
+       three drop runs skipped by make and run afterwards on the same build
+     - +198.1 (A0), +198.0 (B0), +76.3 (grade), +200.5 (compact)
+     - 0
+     - +8.0 (A0), +4.7 (B0), +5.2 (grade), +7.2 (compact)
+     - 0
+     - 0 (deck)
+     - 10,740, 10,745, 11,399 and 11,074
+     - ``r12_release.rst``
+
 ``signoff.csv`` holds the figures that run 06 recorded for A0
 (``aldhibah_rtr``), run 07 for B0 (``aldhibah_rtr_b0``), run 09 for the
 1 GHz grade (``aldhibah_rtr_1ghz``) and run 11 for the compact derivative

@@ -30,34 +30,25 @@ compact-doc-picture` the compact derivative's
 
 ## Targets and results
 
-This is release 1.1 of revisions A0 and B0 and of the 1 GHz grade. One run of
-`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit `11d4f73`
-rebuilt all three from the RTL to GDS, the ECO included, passed the
-project's 22 own check steps, and ended with A0 (29 checks, record 18 of 18)
-and the grade (29 checks, record 19 of 19) in SIGNOFF PASS under the release
-bars, in 117 minutes. B0's sign-off in that run was killed when the three
-runs side by side used up the machine's memory, so the target counted 24 of
-25 steps. B0's whole sign-off was run again with `--release` on the same
-build in the same clone and passed too (30 checks, record 19 of 19, frozen 10 of
-10; `runs/r10_release.rst`). The final DEFs
-of A0 and B0 are byte-identical to those of release 1.0, and the grade's to
-that of its recorded run at `63c0bbf` (`runs/r09_1ghz_grade.rst`). The
-figures of A0 and B0 are those of their recorded runs
-(`runs/r06_recorded_signoff_head.rst`, `runs/r07_b0_eco.rst`), and those of
-the grade are the release run's, equal to its recorded run's;
-`runs/signoff.csv` holds the recorded figures of all three. The release
-target now starts the third sign-off 45 minutes after the other two, a change
-made after `11d4f73` that no whole release run has used yet. No item stands
-in a pending list.
-
-The compact derivative's figures are those of its whole sign-off with
-`--record` on a clean checkout of `1bdc766`, which ended in SIGNOFF PASS
-(28 checks, 56 minutes), and of its drop at the other three bump
-registrations (`signoff run signoff/compact/registration_*.toml --only ir`),
-each within 3% (`runs/r11_compact.rst`). A0, B0 and the grade, rebuilt with
-every script that the derivative changed, keep their release-1.1 DEFs byte
-for byte. Release 1.2, the four configurations in one `make signoff` run
-with `--release`, has not been run at this commit.
+This is release 1.2 of revisions A0 and B0, of the 1 GHz grade and of the
+compact derivative. One run of `make signoff SIGNOFF_FLAGS=--release` on a
+fresh clone of commit `828b0d7` rebuilt all four from the RTL to GDS, the ECO
+included, passed the project's 27 own check steps, and ended with A0
+(29 checks, record 18 of 18), B0 (30 checks, record 19 of 19, frozen 10 of
+10), the grade (29 checks, record 19 of 19) and the compact derivative
+(29 checks, record 18 of 18) in SIGNOFF PASS under the release bars, in
+144 minutes (`runs/r12_release.rst`). Its schedule held memory above 17.8 GB
+free. The compact's drop runs at the other three bump registrations were
+skipped by make in that run, because their targets were phony, and the
+summary counted them as passed; with the fix (`fd79f03`) they were run on the
+same build in the same clone, and each stayed within 3% per rail with run 11's figures. The four final DEFs are
+byte-identical to those of the recorded runs: A0's and B0's to releases 1.0
+and 1.1, the grade's to its run at `63c0bbf` (`runs/r09_1ghz_grade.rst`) and
+the compact's to its run at `1bdc766` (`runs/r11_compact.rst`). The figures
+below are those of the recorded runs (`runs/r06_recorded_signoff_head.rst`,
+`runs/r07_b0_eco.rst` and the two above), which the release run's record
+checks found within 2%; `runs/signoff.csv` holds them. No item stands in a
+pending list.
 
 | target | specification | A0 | B0 | 1 GHz grade | compact derivative | source |
 |---|---|---|---|---|---|---|
@@ -96,7 +87,7 @@ the B0 ECO and its sign-off, the 1 GHz grade on A0's outline with its
 recorded sign-off and run record, the hand-off views of all three with timing
 models of `func` and `shift` at each corner and the abstract's M7 check, the
 port timing of the cell and credit ports, the integration notes with the
-corrected link budget, and release 1.1 of all three. The compact derivative
+corrected link budget, and release 1.2 of all four. The compact derivative
 on a 3:2 outline a fifth smaller, with its plan and review, its recorded
 sign-off, its drop at all four bump registrations, its views, port timing and
 pin table, and its placement and floorplan check in CI. The RTL is frozen at
@@ -122,9 +113,9 @@ Open (weaknesses that stay listed, none of them a failing check):
   (`runs/r09_1ghz_grade.rst`); it was not routed or signed off.
 - The port timing is measured with ideal edges at the ports, as the timing
   models are written; the level above adds its own drivers.
-- In the release run B0's sign-off was killed for lack of memory and passed
-  when run again on the same build; the release target's later start of the
-  third sign-off, which should avoid this, has not been through a whole run.
+- The release run's summary counted the compact's three drop runs as passed
+  when make had skipped them; they were run afterwards on the same build with
+  the fixed target, so the release run itself did not run them.
 - The compact derivative's bump registrations are analysed at offsets of
   exactly 0 and 25 um; with the planned array step a tile sees them within
   0.2 um, which was not analysed. The drop analysis at the floorplan that
