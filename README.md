@@ -76,6 +76,13 @@ pending list.
 The grade's routed layout (`make 1ghz-final 1ghz-doc-picture`) keeps A0's
 SRAM columns, pins and grid; its cells are placed and routed anew.
 
+![Routed layout of the compact derivative](doc/images/aldhibah_rtr_compact.png)
+
+The compact derivative's routed layout (`make compact-final
+compact-doc-picture`): A0's SRAM columns, port
+order and pin layers on a die of 171.612 x 115.290 um, with the crossbar and
+allocator in the middle.
+
 ## Status
 
 Closed: the specification and review table, model checking and the reference
