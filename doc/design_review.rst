@@ -336,3 +336,48 @@ the placement, routing and sign-off runs of ``runs/``.
        die's height, so each port's 148 pins lie within 23.058 um of die
        edge.
      - ``make compact-layout-check`` (pins in their bands and in order)
+
+.. list-table:: Review of revision B1's plan
+   :header-rows: 1
+   :widths: 36 9 30 25
+
+   * - case
+     - severity
+     - fix
+     - covering test or run
+   * - B1 would edit the released RTL and testbench in place, with a define.
+       The requirements keep a frozen design's RTL and scripts for an ECO, and
+       A0, B0 and the compact would be synthesized and laid out again, their
+       byte-identical rebuild resting on synthesis ignoring the new text.
+     - high
+     - The released RTL, bench, model and scripts stay as they are. B1's RTL,
+       bench and model changes are one patch (``eco/b1.patch``) that
+       ``make b1-sources`` applies to copies in ``build/b1``, where the
+       vectors are generated again, and B1's design description names the
+       copies.
+     - B1's sign-off (``design``, ``bench``, ``rtl``, ``equiv``); the release
+       run's comparison of A0's, B0's, the grade's and the compact's DEFs with
+       release 1.2's
+   * - ``frozen`` fails on the spare flip-flops' tied clock pins, which are new
+       entries of the clock tree, and the ``constant_output`` allowance of
+       ``csr_rdata[8]`` and ``[12]`` matches nothing once ``INFO`` reads 0xB1.
+     - medium
+     - B1's ``[frozen]`` table excepts the spare cells by name with a reason,
+       and its allowance lists only the bits that stay constant (9, 10, 11
+       and 14).
+     - B1's sign-off (``frozen``, ``structure``)
+   * - The ``errors`` run probes 0x01 as an unused address, and the ``vectors``
+       run expects ``INFO`` 0xA006; both fail under B1.
+     - medium
+     - In the patched bench the probe moves to an address that B1 leaves
+       unused and 0x01 to 0x0A are checked as ``OPEN``, and the vectors are
+       generated again by the patched model. No other check is removed or
+       loosened.
+     - B1's bench runs in its sign-off and in CI (``make b1-check-function``)
+   * - The locked limits do not bound the ECO's counts: they are B0's, whose
+       goals cover throughput, latency and die area.
+     - low
+     - None in the limits. The counts of 2,000 instances added or resized and
+       500 moved are goals of B1's sign-off configuration, which a release run
+       must pass.
+     - the goals of B1's sign-off and its run record

@@ -536,6 +536,107 @@ limits of the groups that reach one output should sum to 64 or less, so that a
 congested group holds only its own share of the receiver's buffer.
 
 
+Revision B1 registers
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision B1 adds one read-only register for each output, so that the switch's
+management can see which groups an output holds back, and a revision byte in
+``INFO``. Its pins, traffic and every other register are as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 14 44
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - ``0x00``
+     - ``INFO``
+     - RO
+     - constant
+     - ``[15:8]`` 0xB1, ``[7:4]`` 0, ``[3:0]`` ``G`` (``0xB106`` at the chosen 6 groups)
+   * - ``0x01 + o``, ``o < 10``
+     - ``OPEN[o]``
+     - RO
+     - 0, then see below
+     - bit ``g`` (``g < G``) is 1 while output ``o`` may be granted a cell of
+       group ``g``; the other bits read 0
+
+Bit ``g`` of ``OPEN[o]`` is the allocator's registered flag for output ``o``
+and group ``g`` (see `Allocation`_). The flag registered at edge ``n`` is 1
+when both of these hold after edge ``n``:
+
+- the outstanding count of group ``g`` on output ``o`` is below ``LIMIT[g]``
+  as it stood before edge ``n``
+- the total outstanding count of output ``o`` is below 64
+
+A read returns the flags as they stand at its access edge, that is as
+registered at the edge before it. Addresses 0x0B to 0x0F stay unused. A write
+to ``OPEN[o]`` is ignored and not counted, and ``csr_rdata`` then holds the
+flags, as for a read.
+
+.. list-table:: What an ``OPEN[o]`` read returns
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - bit ``g`` read
+   * - no cell of group ``g`` outstanding on ``o``, ``LIMIT[g]`` above 0 and
+       fewer than 64 cells outstanding on ``o`` in all groups
+     - 1
+   * - ``LIMIT[g]`` cells of group ``g`` outstanding on ``o`` (its credits
+       held by the receiver)
+     - 0. A credit sampled at edge ``n`` makes the bit 1 for a read at access
+       edge ``n+2``. If a cell of the group waits for the output, its grant at
+       edge ``n+2`` takes the count back to the limit, and later reads give 0
+       again.
+   * - 64 cells outstanding on ``o`` in all groups (the receiver full)
+     - 0 for every group
+   * - ``LIMIT[g]`` is 0
+     - 0 on every output
+   * - during the core reset
+     - the flags are 0, and the read waits until the reset ends
+   * - the first access after a core reset
+     - the flags are registered at the first ``clk_core`` edge after the
+       reset ends, two edges before the earliest access, so the read returns
+       1 for each group whose reset limit is above 0 (``0x003F`` at the chosen
+       6 groups)
+   * - the first access after a register-port reset alone
+     - the flags as they stand, since that reset does not reach the core
+
+Where a read meets other events:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - an ``OPEN[o]`` read and a grant of output ``o`` at the access edge
+     - the read returns the flags before the grant, which counts from the
+       next read on
+   * - an ``OPEN[o]`` read and a credit on output ``o`` at one edge
+     - a credit sampled on ``credit_in`` at edge ``n`` lowers the count at
+       edge ``n+1`` and the flag at that edge, so a read whose access edge is
+       ``n+2`` or later sees it and an earlier one does not
+   * - an ``OPEN`` read after a ``LIMIT[g]`` write
+     - A write made at access edge ``k`` is used by the flags registered at
+       edge ``k+1``, which a read first returns at access edge ``k+2``. Two
+       accesses are always several ``clk_csr`` cycles apart, so every read
+       that follows the write returns flags judged against the new limit.
+   * - a ``LIMIT[g]`` write below a group's outstanding count
+     - bit ``g`` reads 0 on the outputs concerned until enough credits have
+       returned
+
+Seen from the ports, a read whose request follows a change by more than one
+``clk_csr`` cycle always returns the flags after it. Grants and credits that
+fall between C0 and C2 of the read's own handshake may be seen or not.
+
+``INFO``'s bits 7 to 0, the register-port timing, the resets and the errors are
+as in A0 and B0.
+
 Resets
 ------
 

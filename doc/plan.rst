@@ -642,6 +642,107 @@ A0's flow records the nets with transitions between 100 and 150 ps, so that the
 size of B0's transition repair is known early. These counts are estimates.
 
 
+Revision B1
+-----------
+
+The switch's management must see, for each output, which destination groups
+are held back by credits or by the receiver's space, so that a congested link
+can be found, and it must tell revisions apart. Revision B1 adds the read-only
+``OPEN`` registers and the revision byte 0xB1 in ``INFO`` (see the register
+map's section on revision B1 in the interface specification) as a functional
+ECO on B0's routed database. Its limits, clocks, modes, ports, pins, outline,
+SRAMs, supply grid and clock tree are B0's. B0 has no spare cells, so B1
+changes the base layers, and it places spare cells so that a later change can
+be made in metal alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - B1
+   * - margins
+     - B0's: 35 ps setup and 10 ps hold uncertainty, 100 ps transition, hold
+       also at FF
+   * - instances added or resized, patch and spare cells together
+     - at most 2,000
+   * - instances moved
+     - at most 500
+   * - hold buffers, share of cell area
+     - under 8%
+   * - spare cells
+     - every point of the standard-cell rows within 15 um of a group, under 1%
+       of cell area
+
+Change and patch
+~~~~~~~~~~~~~~~~
+
+The released RTL, testbench, model and scripts stay as they are, so that A0,
+B0, the grade and the compact are rebuilt from them unchanged. B1's RTL, bench
+and model changes are one patch (``eco/b1.patch``) that ``make b1-sources``
+applies to copies in ``build/b1``, and the vectors are generated again there
+by the patched model. B1's design description names the copies.
+
+The change in the RTL adds no register. The allocator's 60 registered flags
+(``open[o][g]``) leave it as a port, a new unit (``rtr_open_read``) decodes
+addresses 0x01 to 0x0A from the held address and selects the six flags of one
+output, and its value is ORed into the input of the core's read-data register,
+which its access enable already holds. ``INFO``'s bits 8 and 12 are driven by
+the held ``INFO``-read flag on the ``clk_csr`` side, which already drives bits
+13 and 15.
+
+In B0's netlist the change is the synthesis of that unit together with the
+polarities that B0's registers offer, since the scan flops have only an
+inverted output (``eco/open_read_patch.sv``). The access enable is rebuilt from
+the request synchronizer and ``access_done``, and the old next state of each
+``read_low`` bit is ORed with the enabled value. This patch, synthesized with
+A0's libraries and settings (``make b1-patch``), has 54 cells. The ECO adds an
+inverter beside each flag register and two port buffers for ``INFO``'s new
+bits, whose tie cells it removes. The sign-off's equivalence check compares the
+result with B1's patched RTL synthesized afresh with A0's settings.
+
+Placement of the patch
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 60 flags are the start points of the allocation loop, B0's worst path
+(+198 ps at sign-off), and they lie in the allocator at the middle of the core,
+while the read-data registers lie in the register port at the south centre.
+Each flag therefore sees one added load, an x1 inverter placed beside its
+register, and the wire to the decode starts at that inverter. The decode cells
+are placed at the mean of the pins they meet, B0's registers and gates holding
+still, so that the first level lies between the flags and the last beside the
+read-data registers. The cells are then legalized with every other cell held,
+and the nets they touch are routed again incrementally. B0's transition and
+hold repair follow. The decode's own nets are repaired a second time on their
+global routes, with every other net and cell held, since their first repair
+rests on placement estimates and their routes run 20 to 45 um.
+
+The ``OPEN`` read has a core period from the flags (about 120 um of wire and 10
+gate levels in 1,176.5 ps) and runs from the held address as a qualified
+crossing within one core period. ``INFO``'s two new bits are short paths on
+``clk_csr``.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds two inverters, two NAND2, two NOR2, an AOI22, an OAI22, a
+buffer and a flip-flop, all of size x1 or larger since the platform bars the
+xp sizes, and a tie cell that holds every input of the group low, the
+flip-flop's clock too. Their outputs are left open. The cells are named
+``spare_NN_ROLE``, kept from removal and resizing (dont_touch), and are not in
+any scan chain.
+
+The groups lie on a regular grid of 10 columns by 6 rows over the core, a
+pitch of 18.95 by 21.06 um, with each group centred in its grid cell. A point
+on an SRAM or within 2 um of it moves to the nearest side of the SRAM that
+stays in the core, and the legalizer then places each cell in the nearest free
+site. A grid of this pitch leaves every point of the rows within 14.2 um of a
+group at exact positions, so the moves and the legalization leave under 1 um
+in hand, and the measured layout is checked (``make b1-spare-cells``, which
+also writes the map in ``doc/spare_cells.rst``). A grid of 12 by 7 groups
+would hold 12.4 um after the moves, for 24 more groups. The 60 groups of 11
+cells take 68.2 um2, 0.63% of the cell area.
+
+
 RTL freeze
 ----------
 
