@@ -13,6 +13,7 @@ all: place
 -include tools/layout.mk
 -include tools/checks.mk
 -include tools/eco.mk
+-include tools/b1.mk
 -include tools/views.mk
 -include model/model.mk
 
@@ -32,6 +33,107 @@ GRADE_1GHZ_VARS := GRADE=1ghz CONFIG=$(CONFIG_1GHZ) \
 
 1ghz-%:
 	$(MAKE) --no-print-directory $* $(GRADE_1GHZ_VARS)
+
+# revision B1: a functional ECO on B0's routed database (the OPEN registers and INFO's revision byte, with spare
+# cells). The released RTL, bench and model stay as they are, and B1's changes are one patch (eco/b1.patch)
+# applied to copies in build/b1. make b1-eco builds B1 from B0's final database (make eco)
+.PHONY: b1-sources b1-synth b1-eco b1-measure b1-picture b1-check-function b1-model-test b1-supply-check \
+    b1-patch-mutants b1-patch-mutants-broken
+
+# the copies are made again only when the patch or a released source is newer, so that a step beside a
+# running sign-off of B1 leaves its files in place
+B1_SOURCE_INPUTS := eco/b1.patch $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/* model/*.py model/murphi/*) \
+    tests/cases/gen_vectors.py
+b1-sources: $(B1_DIR)/sources.stamp
+
+$(B1_DIR)/sources.stamp: $(B1_SOURCE_INPUTS)
+	rm -rf $(B1_DIR)/rtl $(B1_DIR)/tb $(B1_DIR)/model $(B1_DIR)/tests $@
+	mkdir -p $(B1_DIR)/tests/cases
+	cp -r rtl tb model $(B1_DIR)/
+	rm -rf $(B1_DIR)/model/__pycache__ $(B1_DIR)/model/.pytest_cache
+	cp tests/cases/gen_vectors.py $(B1_DIR)/tests/cases/
+	patch -p1 -s -d $(B1_DIR) --no-backup-if-mismatch < eco/b1.patch
+	python3 $(B1_DIR)/tests/cases/gen_vectors.py
+	touch $@
+
+# B1's RTL synthesized afresh with A0's settings, for the sign-off's equivalence
+b1-synth:
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(B1_SYNTH_DIR) RTL_FILES="$(B1_RTL_FILES)"
+
+b1-eco: b1-sources b1-synth b1-patch
+	$(MAKE) --no-print-directory b1-place
+	$(MAKE) --no-print-directory b1-route
+	$(MAKE) --no-print-directory b1-final
+
+# function checks of B1's patched copies, and the patched model's tests
+b1-check-function: b1-sources
+	signoff run $(CONFIG_B1) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/b1-function
+
+b1-model-test: b1-sources
+	cd $(B1_DIR) && python3 -m pytest model -q -p no:cacheprovider
+
+# every mutant of the patch's RTL lines is caught by the patched bench; with the released bench, whose
+# only change is INFO's byte, the mutants of the OPEN read survive (24 minutes, not in CI)
+b1-patch-mutants: b1-sources
+	python3 scripts/patch_mutants.py eco/b1.patch --tree $(B1_DIR) --design $(B1_DESIGN) --signoff $(CONFIG_B1) \
+	    --work $(B1_DIR)/mutants --jobs 4
+
+b1-patch-mutants-broken: b1-sources
+	rm -rf $(B1_DIR)/released-bench
+	mkdir -p $(B1_DIR)/released-bench
+	sed "s/INFO_ID = 8'hA0;/INFO_ID = 8'hB1;/" tb/aldhibah_rtr_tb_pkg.sv > $(B1_DIR)/released-bench/aldhibah_rtr_tb_pkg.sv
+	grep -q "INFO_ID = 8'hB1;" $(B1_DIR)/released-bench/aldhibah_rtr_tb_pkg.sv
+	cp tb/aldhibah_rtr_tb.sv $(B1_DIR)/released-bench/
+	sed 's|"tests/cases/vectors_|"$(B1_DIR)/tests/cases/vectors_|' tb/aldhibah_rtr_tests.svh > $(B1_DIR)/released-bench/aldhibah_rtr_tests.svh
+	! python3 scripts/patch_mutants.py eco/b1.patch --tree $(B1_DIR) --design $(B1_DESIGN) --signoff $(CONFIG_B1) \
+	    --work $(B1_DIR)/mutants-broken --bench-dir $(B1_DIR)/released-bench --jobs 4 > $(B1_DIR)/patch_mutants_broken.log 2>&1
+	grep -E '^patch mutants: [0-9]+ mutants of [0-9]+ lines: [0-9]+ caught, [1-9][0-9]* survived' $(B1_DIR)/patch_mutants_broken.log
+
+# layout measures of B1, with the ECO's hold buffers named as in B0
+b1-measure:
+	$(MAKE) --no-print-directory measure FLOW_RESULTS=$(B1_RESULTS) FLOORPLAN_DEF_OUT=$(FLOORPLAN_DEF_OUT) \
+	    CHECKS_DIR=$(B1_DIR)/checks MEASURE_OPTIONS='--hold-pattern "(^|[./])(eco_)?hold\d+$$$$"'
+
+# B1 keeps B0's supply wiring, as B0 keeps A0's
+b1-supply-check:
+	python3 scripts/compare_supply.py $(ECO_RESULTS)/6_final.def $(B1_RESULTS)/6_final.def
+
+# spare groups: B1's map and spread, and the test grid's bad cases (a dropped interior group, a missing
+# cell; B0, where built, has none)
+SPARE = python3 scripts/spare_cells.py $(1) --lef $(CHECK_LEFS)
+.PHONY: b1-spare-cells spare-cells-cases
+
+b1-spare-cells:
+	$(call SPARE,$(B1_DIR)/eco/results/asap7/$(TOP)/$(B1_VARIANT)/6_final.def --map doc/spare_cells.rst)
+
+spare-cells-cases:
+	mkdir -p $(CHECKS_DIR)
+	$(call SPARE,tests/cases/spare_grid.def) > $(CHECKS_DIR)/spare_grid.txt
+	grep -x 'spare cells: PASS' $(CHECKS_DIR)/spare_grid.txt
+	! $(call SPARE,tests/cases/spare_grid.def --drop-group 24) > $(CHECKS_DIR)/spare_dropped.txt
+	grep -x 'FAIL largest distance .* um is above 15 um' $(CHECKS_DIR)/spare_dropped.txt
+	test $$(grep -c '^FAIL' $(CHECKS_DIR)/spare_dropped.txt) -eq 1
+	grep -v ' spare_31_aoi ' tests/cases/spare_grid.def > $(CHECKS_DIR)/spare_no_aoi.def
+	! $(call SPARE,$(CHECKS_DIR)/spare_no_aoi.def) > $(CHECKS_DIR)/spare_no_aoi.txt
+	grep -x 'FAIL group 31 is incomplete: no aoi' $(CHECKS_DIR)/spare_no_aoi.txt
+	test $$(grep -c '^FAIL' $(CHECKS_DIR)/spare_no_aoi.txt) -eq 1
+	$(if $(wildcard $(ECO_RESULTS)/6_final.def),! $(call SPARE,$(ECO_RESULTS)/6_final.def) > $(CHECKS_DIR)/spare_b0.txt)
+	$(if $(wildcard $(ECO_RESULTS)/6_final.def),grep -x 'FAIL no spare group found' $(CHECKS_DIR)/spare_b0.txt)
+	@echo "spare-cells-cases: each bad case fails its own check"
+
+# the routed layout with the patch (red) and the spare groups (cyan) marked
+B1_PICTURE := $(B1_DIR)/$(TOP)_b1_final.png
+b1-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B1_RESULTS)/6_final.def PICTURE_PNG=$(abspath $(B1_DIR)/layout.png) \
+	    PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_PATCH_MARKS=$(B1_DIR)/patch_marks.txt \
+	    PICTURE_SPARE_MARKS=$(B1_DIR)/spare_marks.txt \
+	    openroad -exit -no_init -threads 4 eco/b1_picture.tcl > $(B1_LOGS)/6_picture.log 2>&1 \
+	    || { tail -n 20 $(B1_LOGS)/6_picture.log; exit 1; }
+	test -s $(B1_DIR)/patch_marks.txt && test -s $(B1_DIR)/spare_marks.txt
+	convert $(B1_DIR)/layout.png -fill none -strokewidth 3 -stroke red -draw "$$(cat $(B1_DIR)/patch_marks.txt)" \
+	    -stroke cyan -draw "$$(cat $(B1_DIR)/spare_marks.txt)" $(B1_PICTURE)
+	convert $(B1_PICTURE) -resize 640x -colors 96 PNG8:doc/images/$(TOP)_b1.png
+	@echo "picture: $(B1_PICTURE)"
 
 # the compact derivative: A0's netlist (build/synth) laid out again on a smaller outline in build/compact.
 # make compact-TARGET runs TARGET with the derivative's constraints, folders and flow settings
@@ -126,40 +228,46 @@ check-design-1ghz:
 clean:
 	rm -rf $(BUILD)/*
 
-# release: A0, B0 (the ECO included), the 1 GHz grade and the compact derivative rebuilt to GDS, the four
-# whole sign-offs, the compact's drop at its other three bump registrations and the project's own checks;
+# release: A0, B0 and B1 (the ECOs included), the 1 GHz grade and the compact derivative rebuilt to GDS, the
+# five whole sign-offs, the compact's drop at its other three bump registrations and the project's own checks;
 # every step runs, and the summary line counts them. SIGNOFF_FLAGS=--release for a release run. A whole run
 # spends most of its time in two single-threaded constraint audits, so the runs go side by side at 4
 # threads each, with the own checks beside them
 CONFIG_B0 := signoff/$(TOP)_b0.toml
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 4
-SIGNOFF_RUNS := signoff-a0 signoff-1ghz signoff-b0 signoff-compact signoff-compact-x25y0 signoff-compact-x0y25 \
-    signoff-compact-x25y25
+SIGNOFF_RUNS := signoff-a0 signoff-1ghz signoff-b0 signoff-compact signoff-b1 signoff-compact-x25y0 \
+    signoff-compact-x0y25 signoff-compact-x25y25
 # when each run begins: not before its minute after the start, and only while fewer runs than its cap are
 # still running. Release 1.1 measured the memory: three whole runs started together peaked above the
 # machine's 47 GB in their timing checks and B0's was killed, while a third started 45 minutes after the
 # other two, once they had left their timing checks, fitted. A whole run of the compact derivative took
-# 11.5 GB in its constraint audits and more in its timing checks (run record 11), so the fourth whole run
-# waits until one of the first three has ended, and the three drop runs, which time nothing, until at most
-# two whole runs are left
-SIGNOFF_START_MIN := 0 0 45 46 135 135 135
-SIGNOFF_CAP := 9 9 9 3 3 3 3
+# 11.5 GB in its constraint audits and more in its timing checks (run record 11), so the fourth and fifth
+# whole runs wait until fewer than three are running. Release 1.2 ran A0 and the grade for 48 and 52
+# minutes, B0 for 62 and the compact for 70, so the three drop runs, which time nothing, start from minute
+# 100 and also keep to three runs at once. A run takes its place under a lock, so that two runs waiting
+# for one place never both take it
+SIGNOFF_START_MIN := 0 0 45 46 47 100 100 100
+SIGNOFF_CAP := 9 9 9 3 3 3 3 3
 SIGNOFF_STEPS := sdc-check layout-check checks eco-measure supply-check supply-check-broken \
     1ghz-layout-check 1ghz-checks outline-check-1ghz outline-check-broken compact-layout-check compact-checks \
-    views-a0 views-b0 views-1ghz views-compact views-compare-broken \
-    m7-check-a0 m7-check-b0 m7-check-1ghz m7-check-compact m7-check-broken \
-    port-timing-a0 port-timing-b0 port-timing-1ghz port-timing-compact doc-port-timing-broken
+    b1-measure b1-supply-check b1-spare-cells spare-cells-cases b1-model-test b1-patch-mutants \
+    views-a0 views-b0 views-b1 views-1ghz views-compact views-compare-broken \
+    m7-check-a0 m7-check-b0 m7-check-b1 m7-check-1ghz m7-check-compact m7-check-broken \
+    port-timing-a0 port-timing-b0 port-timing-b1 port-timing-1ghz port-timing-compact doc-port-timing-broken
 
 # the drop runs come from a pattern rule, which make skips for a phony target, so only the whole runs are
 # phony here
-.PHONY: signoff-a0 signoff-b0 signoff-1ghz signoff-compact
+.PHONY: signoff-a0 signoff-b0 signoff-b1 signoff-1ghz signoff-compact
 
 signoff-a0:
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 
 signoff-b0:
 	signoff run $(CONFIG_B0) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/b0
+
+signoff-b1:
+	signoff run $(CONFIG_B1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/b1
 
 signoff-1ghz:
 	signoff run $(CONFIG_1GHZ) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/1ghz
@@ -175,13 +283,19 @@ signoff: final
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory 1ghz-final
 	$(MAKE) --no-print-directory compact-final
+	$(MAKE) --no-print-directory b1-eco
 	mkdir -p $(BUILD)/signoff
-	rm -f $(BUILD)/signoff/*.running $(BUILD)/signoff/*.rc
+	rm -rf $(BUILD)/signoff/*.running $(BUILD)/signoff/*.rc $(BUILD)/signoff/schedule.lock
 	@set -- $(SIGNOFF_START_MIN); caps=($(SIGNOFF_CAP)); index=0; for run in $(SIGNOFF_RUNS); do \
 	    cap=$${caps[$$index]}; \
 	    ( sleep $$(($$1 * 60)); \
-	      while [ $$(ls $(BUILD)/signoff/*.running 2>/dev/null | wc -l) -ge $$cap ]; do sleep 30; done; \
+	      until mkdir $(BUILD)/signoff/schedule.lock 2>/dev/null; do sleep 1; done; \
+	      while [ $$(ls $(BUILD)/signoff/*.running 2>/dev/null | wc -l) -ge $$cap ]; do \
+	          rmdir $(BUILD)/signoff/schedule.lock; sleep 30; \
+	          until mkdir $(BUILD)/signoff/schedule.lock 2>/dev/null; do sleep 1; done; \
+	      done; \
 	      echo "$$run starts at $$(date +%T)" > $(BUILD)/signoff/$$run.running; \
+	      rmdir $(BUILD)/signoff/schedule.lock; \
 	      $(MAKE) --no-print-directory $$run > $(BUILD)/signoff/$$run.log 2>&1; \
 	      echo $$? > $(BUILD)/signoff/$$run.rc; \
 	      cat $(BUILD)/signoff/$$run.running >> $(BUILD)/signoff/schedule.log; \
@@ -232,7 +346,7 @@ placed-netlist-eqcheck: $(PLACED_NETLIST)
 # the test command: every step runs, and the summary line counts them
 CI_STEPS := check-function check-design-1ghz model-test sdc-check synth place early layout-check layout-check-cases \
     placed-netlist-eqcheck checks 1ghz-place 1ghz-layout-check compact-place compact-layout-check \
-    compact-layout-check-broken
+    compact-layout-check-broken b1-check-function b1-model-test b1-patch-mutants spare-cells-cases
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \

@@ -267,6 +267,45 @@ on every net and hold with 10 ps of uncertainty, and its views replace A0's
 one for one.
 
 
+Revision B1
+-----------
+
+B1 is a functional ECO on B0's routed database. It adds the read-only
+``OPEN[o]`` registers at 0x01 to 0x0A, which show for each output the groups
+that it may be granted, and reads 0xB1 in ``INFO``'s upper byte (``INFO`` reads
+0xB106). The register map and what a read returns around grants, credits,
+limit writes and resets are in the interface specification. Software tells B1
+from A0 and B0 by ``INFO[15:8]``, and an address that A0 and B0 leave unused
+reads 0 there, so software written for B1 reads ``OPEN`` only after it has
+read 0xB1.
+
+Its pins, pin order, outline, SRAMs, supply grid and feed points, reserved M7
+tracks and clock tree are B0's, so the pin table, the track positions and the
+clock insertion above hold for it, and the level above changes nothing at the
+pins. ``make views-b1`` writes its views under the same names, and
+``make m7-check-b1`` and ``make port-timing-b1`` check its abstract and port
+timing as for the other configurations.
+
+B1 holds 60 spare groups on a grid of 10 by 6 over the core. Each group has two
+inverters, two NAND2, two NOR2, an AOI22, an OAI22, a buffer and a flip-flop
+(the flip-flop without scan), all with their inputs on the group's own tie
+cell and their outputs open. ``doc/spare_cells.rst`` gives each group's centre,
+and every point of the standard-cell rows lies within 15 um of one. A later
+revision that changes metal alone uses them as follows:
+
+1. Pick the groups nearest the logic to change, and the cells of a group in
+   the order inverter, NAND2, NOR2, complex gate, buffer, flip-flop.
+2. Disconnect each used input from the group's tie net and connect it to the
+   nets of the change, then connect the cell's output. Keep the tie on every
+   input that is not used.
+3. A spare flip-flop's clock joins a leaf net of the clock tree near it, which
+   is a change of that leaf's load, so its skew is checked. Its reset is
+   built from gates, since it has none.
+4. Route the changed nets only (destroy their wires and route incrementally),
+   and prove with the sign-off's ``frozen`` check that the base layers are
+   unchanged (keep ``base_layers``).
+
+
 The 1 GHz grade
 ---------------
 
