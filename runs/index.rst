@@ -153,8 +153,20 @@ Area is standard-cell area without the SRAMs (2,341 um2 for the ten).
      - 0 (deck)
      - 10,740, 10,745, 11,399 and 11,074
      - ``r12_release.rst``
+   * - 13
+     - ``9a960d6``
+     - revision B1, a functional ECO on B0 (``OPEN`` registers, ``INFO``
+       0xB106, 60 spare groups), and its whole sign-off with ``--record``,
+       SIGNOFF PASS; 821 instances added or resized, 1 moved
+     - +191.3
+     - 0
+     - +4.7 (10 ps uncertainty)
+     - 0
+     - 0 (deck)
+     - 10,826
+     - ``r13_b1_eco.rst``
 
 ``signoff.csv`` holds the figures that run 06 recorded for A0
 (``aldhibah_rtr``), run 07 for B0 (``aldhibah_rtr_b0``), run 09 for the
-1 GHz grade (``aldhibah_rtr_1ghz``) and run 11 for the compact derivative
-(``aldhibah_rtr_compact``).
+1 GHz grade (``aldhibah_rtr_1ghz``), run 11 for the compact derivative
+(``aldhibah_rtr_compact``) and run 13 for B1 (``aldhibah_rtr_b1``).

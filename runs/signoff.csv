@@ -49,6 +49,23 @@ aldhibah_rtr_b0,setup_slack_ns,0.198013
 aldhibah_rtr_b0,synth_cells,63529
 aldhibah_rtr_b0,timed_endpoints,58994
 aldhibah_rtr_b0,wire_length_um,518115
+aldhibah_rtr_b1,bench_cycles,2937
+aldhibah_rtr_b1,bench_idle_latency_cycles,6
+aldhibah_rtr_b1,bench_throughput_gbps,544
+aldhibah_rtr_b1,cell_area_um2,10826
+aldhibah_rtr_b1,core_area_um2,23950.3
+aldhibah_rtr_b1,die_area_um2,24810.5
+aldhibah_rtr_b1,eco_cells_added_or_resized,821
+aldhibah_rtr_b1,excepted_endpoints,3656
+aldhibah_rtr_b1,exceptions,14
+aldhibah_rtr_b1,hold_slack_ns,0.004672
+aldhibah_rtr_b1,max_delays_ns,1.1765
+aldhibah_rtr_b1,period_ns,1.1765
+aldhibah_rtr_b1,power_mw,66.2939
+aldhibah_rtr_b1,setup_slack_ns,0.191274
+aldhibah_rtr_b1,synth_cells,63743
+aldhibah_rtr_b1,timed_endpoints,58998
+aldhibah_rtr_b1,wire_length_um,521149
 aldhibah_rtr_compact,bench_cycles,2937
 aldhibah_rtr_compact,bench_idle_latency_cycles,6
 aldhibah_rtr_compact,bench_throughput_gbps,544
