@@ -10,6 +10,10 @@ the output ports. The tile is built in ASAP7 at a core clock of 850 MHz, with
 a 125 MHz register port, as one flat block of 63,529 synthesized cells
 (74,420 placed) and ten SRAMs. `NUM_GROUPS` is 6 (see `doc/plan.rst`,
 Sizing). Revision B0 is a hold and transition ECO of A0's routed database.
+Revision B1 is a functional ECO of B0's routed database: read-only `OPEN`
+registers show for each output the destination groups that credits or the
+receiver's space hold back, `INFO` reads 0xB106, and 60 spare groups are
+placed for later changes in metal alone.
 The 1 GHz speed grade is the same RTL synthesized and laid out again for a
 1.0 ns core clock on A0's outline, pins, SRAM placement, power grid and M7
 reservation, with B0's hold and transition margins; at ten cells a cycle it
@@ -30,51 +34,65 @@ compact-doc-picture` the compact derivative's
 
 ## Targets and results
 
-This is release 1.2 of revisions A0 and B0, of the 1 GHz grade and of the
-compact derivative. One run of `make signoff SIGNOFF_FLAGS=--release` on a
-fresh clone of commit `828b0d7` rebuilt all four from the RTL to GDS, the ECO
-included, passed the project's 27 own check steps, and ended with A0
-(29 checks, record 18 of 18), B0 (30 checks, record 19 of 19, frozen 10 of
-10), the grade (29 checks, record 19 of 19) and the compact derivative
-(29 checks, record 18 of 18) in SIGNOFF PASS under the release bars, in
-144 minutes (`runs/r12_release.rst`). Its schedule held memory above 17.8 GB
-free. The compact's drop runs at the other three bump registrations were
-skipped by make in that run, because their targets were phony, and the
-summary counted them as passed; with the fix (`fd79f03`) they were run on the
-same build in the same clone, and each stayed within 3% per rail with run 11's figures. The four final DEFs are
-byte-identical to those of the recorded runs: A0's and B0's to releases 1.0
-and 1.1, the grade's to its run at `63c0bbf` (`runs/r09_1ghz_grade.rst`) and
-the compact's to its run at `1bdc766` (`runs/r11_compact.rst`). The figures
-below are those of the recorded runs (`runs/r06_recorded_signoff_head.rst`,
-`runs/r07_b0_eco.rst` and the two above), which the release run's record
-checks found within 2%; `runs/signoff.csv` holds them. No item stands in a
-pending list.
+Revision B1 is signed off by its recorded run: one whole `signoff run
+signoff/aldhibah_rtr_b1.toml --record` on a clean checkout of commit `9a960d6`
+ended in SIGNOFF PASS (29 checks, 27 minutes at 8 threads) within its ECO
+goals (821 instances added or resized, 1 moved), and A0's and B0's DEFs
+rebuilt in that checkout were byte-identical to release 1.2's
+(`runs/r13_b1_eco.rst`). Release 1.3, one `make signoff
+SIGNOFF_FLAGS=--release` run of all five configurations on a fresh clone, has
+not yet been completed; until then B1 is not part of a release.
 
-| target | specification | A0 | B0 | 1 GHz grade | compact derivative | source |
-|---|---|---|---|---|---|---|
-| core clock, setup at SS | 850 MHz (1,176.5 ps) in A0 and B0, 1 GHz (1,000 ps) in the grade; 35 ps uncertainty, 5% OCV | +198.1 ps (`func`), +328.7 ps (`shift`) | +198.0 ps (`func`), +328.7 ps (`shift`) | +76.3 ps (`func`), +169.4 ps (`shift`) | +200.5 ps (`func`), +320.7 ps (`shift`) | sign-off slack, both modes, SS/TT/FF |
-| hold at SS, TT and FF | 5 ps uncertainty in A0, 10 ps in B0, the grade and the compact | +20.8, +14.3, +8.0 ps | +18.7, +10.4, +4.7 ps | +22.7, +13.3, +5.2 ps | +26.1, +14.8, +7.2 ps | sign-off slack |
-| max transition | 100 ps on clocks; on data 150 ps in A0, 100 ps in B0, the grade and the compact | met, worst data pin 111.0 ps at SS | met, worst data pin 93.9 ps at SS | met, worst pin 84.1 ps at SS (a clock pin) | met, worst data pin 91.4 ps at SS | sign-off electrical |
-| port budgets | 530 ps in, 470 ps out; register port 4 ns | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | sign-off sdc, slack |
-| clock tree | 60 ps clock-pin slew at TT; port registers near the mean arrival | 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps; 222 ps mean arrival at SS | same tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | 47.5 ps slew; port skew 7.0 ps; register skew 18.3 ps; 220 ps mean arrival at SS | 49.1 ps slew; port skew 5.1 ps; 214.5 ps mean arrival at SS | sign-off clocks |
-| clock insertion | under 300 ps | `clk_core` 158 to 212 ps | same tree | `clk_core` 156 to 210 ps | `clk_core` 159 to 212 ps | `make measure` |
-| SLVT share | at most 28% of cells | 1.54% | 1.55% | 2.85% | 1.57% | `make measure` |
-| outline | 24,600 to 25,000 um2; 3:2 at 46% starting utilization in A0, A0's outline in the grade; 19,450 to 19,850 um2, 3:2, in the compact | 24,810.5 um2; core 189.54 x 126.36 um; 46.12% at the floorplan, 55.13% final | frozen | A0's; 46.49% at the floorplan, 57.89% final | 19,785.1 um2 (window 19,450 to 19,850); core 168.912 x 112.590 um; 58.09% at the floorplan, 71.11% final | sign-off goals, `make measure`, `make outline-check-1ghz` |
-| pins | ports 0-4 west, 5-9 east in port order; register port, clocks and scan south; A0's in the grade | met | frozen | equal to A0's | A0's edges, order and layers, bands of 23.058 um | `make layout-check`, sign-off frozen, `make outline-check-1ghz` |
-| routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | 55.94% of M7 free, reserved tracks open in the abstract | 55.91% free, open | 55.54% free, open | 53.33% free, open | sign-off routing, `make measure`, `make m7-check-a0`/`-b0`/`-1ghz` |
-| static IR drop | 3% a rail (18.9 mV); 2.5 mW per SRAM, 2.95 mW in the grade; the compact at four bump registrations | 2.07% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.36% (14.9 mV), estimate | 2.40% (15.1 mV) at A0's registration; 1.75%, 2.37%, 1.76% at the other three; estimate | sign-off ir |
-| DRC, LVS | no class beyond a stock block's | met | met | met | met | sign-off drc, lvs |
-| throughput | 544 Gb/s; 640 Gb/s in the grade | 544.0 Gb/s | same RTL | 640 Gb/s (ten cells a cycle at 1 GHz) | 544 Gb/s | bench, `+test=workload`; sign-off goals |
-| idle latency | at most 8 cycles | 6 cycles | same RTL | 6 cycles | 6 cycles | bench, `+test=latency` |
-| cells | 63,529 planned at 6 groups (`doc/plan.rst`, Sizing) | 63,529 synthesized, 74,420 placed | 74,480 placed | 64,426 synthesized, 81,660 placed | A0's netlist (63,529), 78,571 placed | sign-off size, placement |
-| power | | 66.3 mW on the workload, 45.7 mW of it in the SRAMs (estimate) | 66.3 mW (estimate) | 75.9 mW at 1 GHz, 51.5 mW in the SRAMs (estimate) | 66.3 mW, 45.6 mW in the SRAMs (estimate) | sign-off power |
-| hold buffers | under 8% of cell area | 3,950 cells, 3.16% | 3,962 cells, 3.17% | 6,499 cells, 4.82% | 4,367 cells, 3.52% | `make measure`, `make eco-measure` |
-| ECO size | at most 2,000 added or resized, 500 moved | | 60 added and 27 resized (87), 17 moved, 172 nets rerouted |  | | sign-off frozen and goals |
+The other four configurations stand at release 1.2. One run of `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of commit `828b0d7` rebuilt A0, B0,
+the grade and the compact from the RTL to GDS, the ECO included, passed the
+project's 27 own check steps, and ended with A0 (29 checks, record 18 of 18),
+B0 (30 checks, record 19 of 19, frozen 10 of 10), the grade (29 checks,
+record 19 of 19) and the compact derivative (29 checks, record 18 of 18) in
+SIGNOFF PASS under the release bars, in 144 minutes (`runs/r12_release.rst`).
+The compact's drop runs at the other three bump registrations were skipped by
+make in that run, because their targets were phony, and the summary counted
+them as passed; with the fix (`fd79f03`) they were run on the same build in
+the same clone, and each stayed within 3% per rail with run 11's figures. The
+figures below are those of the recorded runs
+(`runs/r06_recorded_signoff_head.rst`, `runs/r07_b0_eco.rst`,
+`runs/r09_1ghz_grade.rst`, `runs/r11_compact.rst` and `runs/r13_b1_eco.rst`);
+`runs/signoff.csv` holds them. No item stands in a pending list.
+
+| target | specification | A0 | B0 | B1 | 1 GHz grade | compact derivative | source |
+|---|---|---|---|---|---|---|---|
+| core clock, setup at SS | 850 MHz (1,176.5 ps) in A0, B0 and B1, 1 GHz (1,000 ps) in the grade; 35 ps uncertainty, 5% OCV | +198.1 ps (`func`), +328.7 ps (`shift`) | +198.0 ps (`func`), +328.7 ps (`shift`) | +191.3 ps (`func`), +280.9 ps (`shift`) | +76.3 ps (`func`), +169.4 ps (`shift`) | +200.5 ps (`func`), +320.7 ps (`shift`) | sign-off slack, both modes, SS/TT/FF |
+| hold at SS, TT and FF | 5 ps uncertainty in A0, 10 ps in B0, B1, the grade and the compact | +20.8, +14.3, +8.0 ps | +18.7, +10.4, +4.7 ps | +18.8, +10.2, +4.7 ps | +22.7, +13.3, +5.2 ps | +26.1, +14.8, +7.2 ps | sign-off slack |
+| max transition | 100 ps on clocks; on data 150 ps in A0, 100 ps in B0, B1, the grade and the compact | met, worst data pin 111.0 ps at SS | met, worst data pin 93.9 ps at SS | met, worst data pin 93.9 ps at SS | met, worst pin 84.1 ps at SS (a clock pin) | met, worst data pin 91.4 ps at SS | sign-off electrical |
+| port budgets | 530 ps in, 470 ps out; register port 4 ns | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | sign-off sdc, slack |
+| clock tree | 60 ps clock-pin slew at TT; port registers near the mean arrival | 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps; 222 ps mean arrival at SS | same tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | B0's tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | 47.5 ps slew; port skew 7.0 ps; register skew 18.3 ps; 220 ps mean arrival at SS | 49.1 ps slew; port skew 5.1 ps; 214.5 ps mean arrival at SS | sign-off clocks |
+| clock insertion | under 300 ps | `clk_core` 158 to 212 ps | same tree | B0's tree, `clk_core` 159 to 212 ps | `clk_core` 156 to 210 ps | `clk_core` 159 to 212 ps | `make measure` |
+| SLVT share | at most 28% of cells | 1.54% | 1.55% | 1.54% | 2.85% | 1.57% | `make measure` |
+| outline | 24,600 to 25,000 um2; 3:2 at 46% starting utilization in A0, A0's outline in the grade; 19,450 to 19,850 um2, 3:2, in the compact | 24,810.5 um2; core 189.54 x 126.36 um; 46.12% at the floorplan, 55.13% final | frozen | frozen | A0's; 46.49% at the floorplan, 57.89% final | 19,785.1 um2 (window 19,450 to 19,850); core 168.912 x 112.590 um; 58.09% at the floorplan, 71.11% final | sign-off goals, `make measure`, `make outline-check-1ghz` |
+| pins | ports 0-4 west, 5-9 east in port order; register port, clocks and scan south; A0's in the grade | met | frozen | frozen | equal to A0's | A0's edges, order and layers, bands of 23.058 um | `make layout-check`, sign-off frozen, `make outline-check-1ghz` |
+| routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | 55.94% of M7 free, reserved tracks open in the abstract | 55.91% free, open | 55.87% free, open | 55.54% free, open | 53.33% free, open | sign-off routing, `make measure`, `make m7-check-a0`/`-b0`/`-1ghz` |
+| static IR drop | 3% a rail (18.9 mV); 2.5 mW per SRAM, 2.95 mW in the grade; the compact at four bump registrations | 2.07% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.36% (14.9 mV), estimate | 2.40% (15.1 mV) at A0's registration; 1.75%, 2.37%, 1.76% at the other three; estimate | sign-off ir |
+| DRC, LVS | no class beyond a stock block's | met | met | met | met | met | sign-off drc, lvs |
+| throughput | 544 Gb/s; 640 Gb/s in the grade | 544.0 Gb/s | same RTL | 544 Gb/s | 640 Gb/s (ten cells a cycle at 1 GHz) | 544 Gb/s | bench, `+test=workload`; sign-off goals |
+| idle latency | at most 8 cycles | 6 cycles | same RTL | 6 cycles | 6 cycles | 6 cycles | bench, `+test=latency` |
+| cells | 63,529 planned at 6 groups (`doc/plan.rst`, Sizing) | 63,529 synthesized, 74,420 placed | 74,480 placed | 63,743 synthesized from B1's RTL, 75,298 placed | 64,426 synthesized, 81,660 placed | A0's netlist (63,529), 78,571 placed | sign-off size, placement |
+| power | | 66.3 mW on the workload, 45.7 mW of it in the SRAMs (estimate) | 66.3 mW (estimate) | 66.3 mW (estimate) | 75.9 mW at 1 GHz, 51.5 mW in the SRAMs (estimate) | 66.3 mW, 45.6 mW in the SRAMs (estimate) | sign-off power |
+| hold buffers | under 8% of cell area | 3,950 cells, 3.16% | 3,962 cells, 3.17% | 3,962 cells, 3.15% | 6,499 cells, 4.82% | 4,367 cells, 3.52% | `make measure`, `make eco-measure` |
+| ECO size | at most 2,000 added or resized, 500 moved | | 60 added and 27 resized (87), 17 moved, 172 nets rerouted | 820 added (116 patch, 660 spare) and 1 resized (821), 1 moved, 356 nets rerouted |  | | sign-off frozen and goals |
+| register map | A0 and B0: `INFO` 0xA006; B1: `INFO` 0xB106 and `OPEN[o]` at 0x01 to 0x0A | `INFO` 0xA006 | same RTL | `INFO` 0xB106, `OPEN[0]` to `OPEN[9]` | 0xA006 | 0xA006 | bench (B1: the patched bench) |
+| spare cells | B1: every point of the rows within 15 um of a group, under 1% of cell area | | | 60 groups of 11 cells, 68.2 um2 (0.63%), every point within 14.675 um | | | `make b1-spare-cells` |
 
 ![Routed layout of the 1 GHz grade](doc/images/aldhibah_rtr_1ghz.png)
 
 The grade's routed layout (`make 1ghz-final 1ghz-doc-picture`) keeps A0's
 SRAM columns, pins and grid; its cells are placed and routed anew.
+
+![Routed layout of revision B1](doc/images/aldhibah_rtr_b1.png)
+
+B1's routed layout (`make b1-eco b1-picture`) with the patch's cells in red,
+from the flag inverters beside the allocator's registers at the middle down to
+the register port's read-data registers at the south centre, and the 60 spare
+groups in cyan on their grid, moved off the SRAMs.
 
 ![Routed layout of the compact derivative](doc/images/aldhibah_rtr_compact.png)
 
@@ -97,10 +115,18 @@ port timing of the cell and credit ports, the integration notes with the
 corrected link budget, and release 1.2 of all four. The compact derivative
 on a 3:2 outline a fifth smaller, with its plan and review, its recorded
 sign-off, its drop at all four bump registrations, its views, port timing and
-pin table, and its placement and floorplan check in CI. The RTL is frozen at
-commit `90cc008` (`doc/plan.rst`, RTL freeze).
+pin table, and its placement and floorplan check in CI. Revision B1 (the
+`OPEN` registers and `INFO` 0xB106) as a patch to copies of the released RTL,
+bench and model, with its plan, specification and review, the ECO on B0's
+database with 60 spare groups and their map, its recorded sign-off and run
+record, its views, M7 check and port timing, and its function checks in CI.
+The RTL is frozen at commit `90cc008` (`doc/plan.rst`, RTL freeze); B1's
+changes stand in `eco/b1.patch`.
 
-Open (weaknesses that stay listed, none of them a failing check):
+Open: release 1.3, the release run of all five configurations with the
+compact's drop runs under the fixed target.
+
+Weaknesses that stay listed (none of them a failing check):
 - The equivalence job takes an unknown of the RTL as don't-care, because
   two queue-pointer reads at 6 groups can index past their arrays for group
   codes that never reach them (`tools/README.rst`).
@@ -131,6 +157,12 @@ Open (weaknesses that stay listed, none of them a failing check):
 - The compact's area measures were each judged on one layout with one
   placement seed, and the 426 more hold buffers that came with the M7 straps
   every 4 groups were not traced to a cause (`runs/r11_compact.rst`).
+- B1's spare groups leave every point of the rows within 14.675 um of a group
+  against 15 um, 0.3 um in hand; a grid of 12 by 7 would leave 2.6 um for
+  24 more groups.
+- B1's RTL part for more than 8 groups (`OPEN` bits 8 and up) is not built at
+  6 groups, so no test reaches it; its 49 mutants leave the verilated model
+  unchanged and are listed apart by `make b1-patch-mutants`.
 
 ## Building and testing
 
@@ -144,8 +176,11 @@ the RTL, the scan flush and reset checks, and the layout measures. For the
 generator, and synthesis, placement and the floorplan check against A0's
 outline. For the compact derivative, which takes A0's netlist, it runs the
 placement and the floorplan check with the die window, and that check on A0's
-floorplan, which must fail. It prints one line with the count of passed and
-failed steps.
+floorplan, which must fail. For revision B1 it applies the patch to copies in
+`build/b1`, runs the sign-off command's function checks on them, the patched
+model's tests, the mutants of every patched RTL line (about 15 minutes), and
+the spare-cell check on its test grid with its failing cases. It prints one
+line with the count of passed and failed steps.
 
 | command | what it does |
 |---|---|
@@ -153,16 +188,20 @@ failed steps.
 | `make place` | floorplan, pins, SRAMs, power grid, scan, global placement |
 | `make final` | clock trees, routing, fill, GDS and final DEF (restarts at the stage whose inputs changed) |
 | `make eco` | revision B0: the hold and transition ECO on a copy of A0's final database, to B0's GDS |
+| `make b1-eco` | revision B1: the patched copies, B1's synthesis, the patch's synthesis and the ECO's stages (`b1-place`, `b1-route`, `b1-final`) on a copy of B0's final database, to B1's GDS |
+| `make b1-check-function`, `make b1-model-test`, `make b1-patch-mutants` | B1's function checks, the patched model's tests, and the mutants of the patched RTL lines (`make b1-patch-mutants-broken` must fail) |
+| `make b1-spare-cells`, `make spare-cells-cases` | the spare groups' map (`doc/spare_cells.rst`) and their largest distance from any point of the rows, and the check's failing cases |
+| `make b1-measure`, `make b1-supply-check`, `make b1-path-report`, `make b1-picture` | B1's layout measures, its supply wiring against B0's, its worst paths, and its picture with the patch and spare groups marked |
 | `make 1ghz-TARGET` | TARGET (`synth`, `place`, `final`, `layout-check`, `checks`, `measure`, ...) for the 1 GHz grade, in `build/1ghz/` |
 | `make compact-TARGET` | TARGET (`place`, `final`, `layout-check`, `checks`, `measure`, `drop-floorplan`, `side-rows`, `routing-demand`, `congestion-map`, `clock-review`, ...) for the compact derivative, in `build/compact/`, from A0's netlist |
 | `make compact-registrations` | the compact's four sign-off configurations with the feed points of each bump registration, from its routed DEF |
 | `make signoff-compact-x25y0`, `-x0y25`, `-x25y25` | the compact's drop at the other three registrations (`signoff run ... --only ir`) |
-| `make signoff` | A0, B0, the grade and the compact derivative from synthesis to GDS, the four whole sign-off runs, the compact's three drop runs and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | A0, B0, B1, the grade and the compact derivative from synthesis to GDS, the five whole sign-off runs, the compact's three drop runs and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
 | `make sdc`, `make sdc-check` | each configuration's SDCs from `constraints/templates/` and `constraints/grades.toml`, and the check that the committed ones match |
 | `make outline-check-1ghz` | the grade keeps A0's die, rows, pins, SRAMs, blockages and supply wiring (`make outline-check-broken` must fail) |
-| `make views-a0`, `make views-b0`, `make views-1ghz`, `make views-compact` | hand-off views of a configuration under `build/views/`, timing models of `func` and `shift` at each corner (`make views-compare-broken` must fail) |
-| `make m7-check-a0`, `-b0`, `-1ghz`, `-compact` | the abstract leaves every reserved M7 track open (`make m7-check-broken` must fail) |
-| `make port-timing-a0`, `-b0`, `-1ghz`, `-compact`, `make doc-port-timing` | clock-to-pin and pin-to-register times of the cell and credit ports at each corner, and `doc/port_timing.rst` (`make doc-port-timing-broken` must fail) |
+| `make views-a0`, `make views-b0`, `make views-b1`, `make views-1ghz`, `make views-compact` | hand-off views of a configuration under `build/views/`, timing models of `func` and `shift` at each corner (`make views-compare-broken` must fail) |
+| `make m7-check-a0`, `-b0`, `-b1`, `-1ghz`, `-compact` | the abstract leaves every reserved M7 track open (`make m7-check-broken` must fail) |
+| `make port-timing-a0`, `-b0`, `-b1`, `-1ghz`, `-compact`, `make doc-port-timing` | clock-to-pin and pin-to-register times of the cell and credit ports at each corner, and `doc/port_timing.rst` (`make doc-port-timing-broken` must fail) |
 | `make sram-straps` | each SRAM's supply current in a sign-off run's drop analysis against the straps' sizing (`make sram-straps-broken` must fail) |
 | `make supply-check` | B0 keeps A0's supply wiring (`make supply-check-broken` must fail) |
 | `make eco-measure` | the layout measures of B0, hold-buffer share included |
@@ -186,9 +225,9 @@ every generated file and is never committed.
 | `model/` | the Python reference model and its tests, and the Murphi models in `model/murphi/` |
 | `tests/` | test inputs written by the project (`tests/cases/`) and netlist benches (`tests/netlist/`) |
 | `constraints/` | SDC of the modes `func` and `shift` for A0 and B0, for the grade in `constraints/1ghz/` and for the compact derivative in `constraints/compact/`, generated from `templates/` and `grades.toml` |
-| `designs/` | the design descriptions of the grade and the compact derivative for the sign-off command (A0's is `design.json`) |
+| `designs/` | the design descriptions of B1, the grade and the compact derivative for the sign-off command (A0's is `design.json`) |
 | `flow/` | layout configuration and hooks: floorplan, pins, SRAMs, power grid, M7 reservation, scan, clock tree, routing |
-| `eco/` | revision B0's ECO script and constraints |
+| `eco/` | revision B0's ECO script and constraints, and revision B1's patch (`b1.patch`), the change in gates and the ECO's stages |
 | `scripts/` | the project's own checks and reports |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations, locked limits and open items; the compact's common part and its other registrations in `signoff/compact/` |
