@@ -118,8 +118,9 @@ and by the flow's figures after the route:
 
 The global route of every trial left no overflow and stored no congestion
 marker, over the spine or elsewhere. At global route, with every net estimated
-from its route, the loop of trial 4 reads +157.5 ps and B0's database read the
-same way +166.0 ps. The loss comes from the added load and from rerouting
+from its route, the loop of trial 4 reads +157.5 ps; B0's database, read once
+the same way in a session of its own (an empty incremental global route and
+the same report, not a make target), gave +166.0 ps. The loss comes from the added load and from rerouting
 each flag's net to its inverter.
 
 ECO counts
