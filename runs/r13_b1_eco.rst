@@ -264,8 +264,11 @@ branch coverage are 100% (251 and 91), and the sign-off's mutants are caught
 RTL line of the patch: 196 mutants of 16 lines, 146 caught, none survived, 49
 whose verilated model equals the unmutated one (all in the part that serves
 more than 8 groups) and one proved equivalent (15.1 minutes at 4 jobs). With
-the released bench, only its ``INFO`` byte changed, 58 survive and the check
-fails (``make b1-patch-mutants-broken``). The patched model passes its 34
+the released bench, only its ``INFO`` byte changed and its vectors taken from
+B1's copy, 14 mutants survive (the vectors' final ``OPEN`` reads catch the
+rest) and one run fails without a mutant (the ``errors`` run's probe at 0x01),
+so the check fails as it must (``make b1-patch-mutants-broken``, 18.4
+minutes). The patched model passes its 34
 tests, among them nine for ``OPEN``, each seen to fail on a faulty model.
 
 Views
