@@ -242,13 +242,14 @@ SIGNOFF_RUNS := signoff-a0 signoff-1ghz signoff-b0 signoff-compact signoff-b1 si
 # still running. Release 1.1 measured the memory: three whole runs started together peaked above the
 # machine's 47 GB in their timing checks and B0's was killed, while a third started 45 minutes after the
 # other two, once they had left their timing checks, fitted. A whole run of the compact derivative took
-# 11.5 GB in its constraint audits and more in its timing checks (run record 11), so the fourth and fifth
-# whole runs wait until fewer than three are running. Release 1.2 ran A0 and the grade for 48 and 52
-# minutes, B0 for 62 and the compact for 70, so the three drop runs, which time nothing, start from minute
-# 100 and also keep to three runs at once. A run takes its place under a lock, so that two runs waiting
-# for one place never both take it
+# 11.5 GB in its constraint audits and more in its timing checks (run record 11), so the fourth whole run
+# waits until fewer than three are running. In release 1.3's run A0 and the grade ended after 37 and 39
+# minutes, and B0, the compact and B1 then started within two minutes of each other; the three left 7.1 GB
+# free and B1's was killed. B1 therefore waits until at most one other run is left. Runs start in the
+# order listed, so that the drop runs, which time nothing and keep to three runs at once, never take B1's
+# place, and a run takes its place under a lock, so that two runs waiting for one place never both take it
 SIGNOFF_START_MIN := 0 0 45 46 47 100 100 100
-SIGNOFF_CAP := 9 9 9 3 3 3 3 3
+SIGNOFF_CAP := 9 9 9 3 2 3 3 3
 SIGNOFF_STEPS := sdc-check layout-check checks eco-measure supply-check supply-check-broken \
     1ghz-layout-check 1ghz-checks outline-check-1ghz outline-check-broken compact-layout-check compact-checks \
     b1-measure b1-supply-check b1-spare-cells spare-cells-cases b1-model-test b1-patch-mutants \
@@ -285,23 +286,25 @@ signoff: final
 	$(MAKE) --no-print-directory compact-final
 	$(MAKE) --no-print-directory b1-eco
 	mkdir -p $(BUILD)/signoff
-	rm -rf $(BUILD)/signoff/*.running $(BUILD)/signoff/*.rc $(BUILD)/signoff/schedule.lock
-	@set -- $(SIGNOFF_START_MIN); caps=($(SIGNOFF_CAP)); index=0; for run in $(SIGNOFF_RUNS); do \
+	rm -rf $(BUILD)/signoff/*.running $(BUILD)/signoff/*.started $(BUILD)/signoff/*.rc $(BUILD)/signoff/schedule.lock
+	@set -- $(SIGNOFF_START_MIN); caps=($(SIGNOFF_CAP)); index=0; previous=""; for run in $(SIGNOFF_RUNS); do \
 	    cap=$${caps[$$index]}; \
 	    ( sleep $$(($$1 * 60)); \
+	      [ -z "$$previous" ] || until [ -e $(BUILD)/signoff/$$previous.started ]; do sleep 10; done; \
 	      until mkdir $(BUILD)/signoff/schedule.lock 2>/dev/null; do sleep 1; done; \
 	      while [ $$(ls $(BUILD)/signoff/*.running 2>/dev/null | wc -l) -ge $$cap ]; do \
 	          rmdir $(BUILD)/signoff/schedule.lock; sleep 30; \
 	          until mkdir $(BUILD)/signoff/schedule.lock 2>/dev/null; do sleep 1; done; \
 	      done; \
 	      echo "$$run starts at $$(date +%T)" > $(BUILD)/signoff/$$run.running; \
+	      touch $(BUILD)/signoff/$$run.started; \
 	      rmdir $(BUILD)/signoff/schedule.lock; \
 	      $(MAKE) --no-print-directory $$run > $(BUILD)/signoff/$$run.log 2>&1; \
 	      echo $$? > $(BUILD)/signoff/$$run.rc; \
 	      cat $(BUILD)/signoff/$$run.running >> $(BUILD)/signoff/schedule.log; \
 	      echo "$$run ends at $$(date +%T)" >> $(BUILD)/signoff/schedule.log; \
 	      rm -f $(BUILD)/signoff/$$run.running ) & \
-	    shift; index=$$((index + 1)); \
+	    shift; index=$$((index + 1)); previous=$$run; \
 	done; \
 	passed=0; failed=0; missed=""; \
 	for step in $(SIGNOFF_STEPS); do \
