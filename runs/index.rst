@@ -165,6 +165,20 @@ Area is standard-cell area without the SRAMs (2,341 um2 for the ten).
      - 0 (deck)
      - 10,826
      - ``r13_b1_eco.rst``
+   * - 14
+     - ``e2fac0f``
+     - release 1.3: ``make signoff`` with ``--release`` on a fresh clone, A0,
+       B0, the grade and the compact SIGNOFF PASS, the compact's three drop
+       runs passed and 36 own steps passed; B1's sign-off killed for lack of
+       memory and run again on the same build, SIGNOFF PASS
+     - +198.1 (A0), +198.0 (B0), +191.3 (B1), +76.3 (grade), +200.5
+       (compact)
+     - 0
+     - +8.0 (A0), +4.7 (B0), +4.7 (B1), +5.2 (grade), +7.2 (compact)
+     - 0
+     - 0 (deck)
+     - 10,740, 10,745, 10,826, 11,399 and 11,074
+     - ``r14_release.rst``
 
 ``signoff.csv`` holds the figures that run 06 recorded for A0
 (``aldhibah_rtr``), run 07 for B0 (``aldhibah_rtr_b0``), run 09 for the

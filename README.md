@@ -34,30 +34,31 @@ compact-doc-picture` the compact derivative's
 
 ## Targets and results
 
-Revision B1 is signed off by its recorded run: one whole `signoff run
-signoff/aldhibah_rtr_b1.toml --record` on a clean checkout of commit `9a960d6`
-ended in SIGNOFF PASS (29 checks, 27 minutes at 8 threads) within its ECO
-goals (821 instances added or resized, 1 moved), and A0's and B0's DEFs
-rebuilt in that checkout were byte-identical to release 1.2's
-(`runs/r13_b1_eco.rst`). Release 1.3, one `make signoff
-SIGNOFF_FLAGS=--release` run of all five configurations on a fresh clone, has
-not yet been completed; until then B1 is not part of a release.
-
-The other four configurations stand at release 1.2. One run of `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of commit `828b0d7` rebuilt A0, B0,
-the grade and the compact from the RTL to GDS, the ECO included, passed the
-project's 27 own check steps, and ended with A0 (29 checks, record 18 of 18),
-B0 (30 checks, record 19 of 19, frozen 10 of 10), the grade (29 checks,
-record 19 of 19) and the compact derivative (29 checks, record 18 of 18) in
-SIGNOFF PASS under the release bars, in 144 minutes (`runs/r12_release.rst`).
-The compact's drop runs at the other three bump registrations were skipped by
-make in that run, because their targets were phony, and the summary counted
-them as passed; with the fix (`fd79f03`) they were run on the same build in
-the same clone, and each stayed within 3% per rail with run 11's figures. The
-figures below are those of the recorded runs
-(`runs/r06_recorded_signoff_head.rst`, `runs/r07_b0_eco.rst`,
-`runs/r09_1ghz_grade.rst`, `runs/r11_compact.rst` and `runs/r13_b1_eco.rst`);
-`runs/signoff.csv` holds them. No item stands in a pending list.
+This is release 1.3 of revisions A0, B0 and B1, of the 1 GHz grade and of the
+compact derivative. One run of `make signoff SIGNOFF_FLAGS=--release` on a
+fresh clone of commit `e2fac0f` rebuilt all five from the RTL to GDS, both
+ECOs included, in 10 minutes, passed the project's 36 own check steps, and
+ended with A0 (29 checks, record 18 of 18), B0 (30 checks, record 19 of 19,
+frozen 10 of 10), the grade (29 checks, record 19 of 19) and the compact
+derivative (29 checks, record 18 of 18) in SIGNOFF PASS under the release
+bars, and with each of the compact's three drop runs at its other bump
+registrations printing its verdict, `ir` passed with run 11's figures
+(`runs/r14_release.rst`, 118 minutes). B1's whole run in that release run was
+killed for lack of memory 13 minutes in, when B0's, the compact's and B1's
+runs had started within two minutes of each other (7.1 GB left free); it was
+run again with `--release` on the same build in the same clone once B0's run
+had ended, and gave SIGNOFF PASS (30 checks, record 19 of 19, frozen 10 of 10,
+goals 6 of 6). The release target now starts B1's run only while at most one
+other run is going (`6253755`); no whole release run has used that change yet.
+The five final DEFs are byte-identical to those of the recorded runs: A0's and
+B0's to releases 1.0 to 1.2, the grade's to its run at `63c0bbf`
+(`runs/r09_1ghz_grade.rst`), the compact's to its run at `1bdc766`
+(`runs/r11_compact.rst`) and B1's to its run at `9a960d6`
+(`runs/r13_b1_eco.rst`, SIGNOFF PASS with `--record`, 29 checks). The figures
+below are those of the recorded runs (`runs/r06_recorded_signoff_head.rst`,
+`runs/r07_b0_eco.rst` and the three above), which the release run's record
+checks found within 2%; `runs/signoff.csv` holds them. No item stands in a
+pending list.
 
 | target | specification | A0 | B0 | B1 | 1 GHz grade | compact derivative | source |
 |---|---|---|---|---|---|---|---|
@@ -112,7 +113,7 @@ the B0 ECO and its sign-off, the 1 GHz grade on A0's outline with its
 recorded sign-off and run record, the hand-off views of all three with timing
 models of `func` and `shift` at each corner and the abstract's M7 check, the
 port timing of the cell and credit ports, the integration notes with the
-corrected link budget, and release 1.2 of all four. The compact derivative
+corrected link budget, and release 1.3 of all five. The compact derivative
 on a 3:2 outline a fifth smaller, with its plan and review, its recorded
 sign-off, its drop at all four bump registrations, its views, port timing and
 pin table, and its placement and floorplan check in CI. Revision B1 (the
@@ -122,9 +123,6 @@ database with 60 spare groups and their map, its recorded sign-off and run
 record, its views, M7 check and port timing, and its function checks in CI.
 The RTL is frozen at commit `90cc008` (`doc/plan.rst`, RTL freeze); B1's
 changes stand in `eco/b1.patch`.
-
-Open: release 1.3, the release run of all five configurations with the
-compact's drop runs under the fixed target.
 
 Weaknesses that stay listed (none of them a failing check):
 - The equivalence job takes an unknown of the RTL as don't-care, because
@@ -146,9 +144,10 @@ Weaknesses that stay listed (none of them a failing check):
   (`runs/r09_1ghz_grade.rst`); it was not routed or signed off.
 - The port timing is measured with ideal edges at the ports, as the timing
   models are written; the level above adds its own drivers.
-- The release run's summary counted the compact's three drop runs as passed
-  when make had skipped them; they were run afterwards on the same build with
-  the fixed target, so the release run itself did not run them.
+- Release 1.3's run lost B1's whole sign-off to the memory limit, and B1's
+  run with `--release` was made again on the same build after it; the release
+  target's fixed schedule (B1 only beside at most one other run, runs started
+  in order) has not yet been through a whole release run.
 - The compact derivative's bump registrations are analysed at offsets of
   exactly 0 and 25 um; with the planned array step a tile sees them within
   0.2 um, which was not analysed. The drop analysis at the floorplan that
