@@ -89,6 +89,43 @@ b1-patch-mutants-broken: b1-sources
 	    --work $(B1_DIR)/mutants-broken --bench-dir $(B1_DIR)/released-bench --jobs 4 > $(B1_DIR)/patch_mutants_broken.log 2>&1
 	grep -E '^patch mutants: [0-9]+ mutants of [0-9]+ lines: [0-9]+ caught, [1-9][0-9]* survived' $(B1_DIR)/patch_mutants_broken.log
 
+# revision B2: a change in metal alone on B1's routed database (OPEN's receiver-full bit and INFO's
+# revision byte) from B1's spare cells. B2's changes are one patch (eco/b2.patch), applied after B1's to
+# copies in build/b2, whose vectors and generator stay there
+.PHONY: b2-sources b2-synth b2-check-function b2-model-test b2-elaborate b2-patch-mutants
+B2_DIR := $(BUILD)/b2
+B2_DESIGN := designs/$(TOP)_b2.json
+CONFIG_B2 := signoff/$(TOP)_b2.toml
+B2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(B2_DESIGN)"))["files"]))')
+B2_SYNTH_DIR := $(B2_DIR)/synth
+B2_SOURCE_INPUTS := eco/b2.patch $(B1_SOURCE_INPUTS)
+b2-sources: $(B2_DIR)/sources.stamp
+
+$(B2_DIR)/sources.stamp: $(B2_SOURCE_INPUTS)
+	rm -rf $(B2_DIR)/rtl $(B2_DIR)/tb $(B2_DIR)/model $(B2_DIR)/tests $@
+	mkdir -p $(B2_DIR)/tests/cases
+	cp -r rtl tb model $(B2_DIR)/
+	rm -rf $(B2_DIR)/model/__pycache__ $(B2_DIR)/model/.pytest_cache
+	cp tests/cases/gen_vectors.py $(B2_DIR)/tests/cases/
+	patch -p1 -s -d $(B2_DIR) --no-backup-if-mismatch < eco/b1.patch
+	patch -p1 -s -d $(B2_DIR) --no-backup-if-mismatch < eco/b2.patch
+	python3 $(B2_DIR)/tests/cases/gen_vectors.py
+	touch $@
+
+# B2's RTL synthesized afresh with A0's settings, for the sign-off's equivalence
+b2-synth: b2-sources
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(B2_SYNTH_DIR) RTL_FILES="$(B2_RTL_FILES)"
+
+b2-check-function: b2-sources
+	signoff run $(CONFIG_B2) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/b2-function
+
+b2-model-test: b2-sources
+	cd $(B2_DIR) && python3 -m pytest model -q -p no:cacheprovider
+
+b2-patch-mutants: b2-sources
+	python3 scripts/patch_mutants.py eco/b2.patch --tree $(B2_DIR) --design $(B2_DESIGN) --signoff $(CONFIG_B2) \
+	    --work $(B2_DIR)/mutants --jobs 4
+
 # layout measures of B1, with the ECO's hold buffers named as in B0
 b1-measure:
 	$(MAKE) --no-print-directory measure FLOW_RESULTS=$(B1_RESULTS) FLOORPLAN_DEF_OUT=$(FLOORPLAN_DEF_OUT) \
