@@ -10,6 +10,8 @@ VIEW_B0 := VIEW_NAME=b0 VIEW_DB=$(abspath $(BUILD)/eco/results/asap7/$(TOP)/b0/6
     VIEW_SDC_SOURCED=constraints
 VIEW_B1 := VIEW_NAME=b1 VIEW_DB=$(abspath $(BUILD)/b1/eco/results/asap7/$(TOP)/b1/6_final.odb) VIEW_CONSTRAINTS=eco \
     VIEW_SDC_SOURCED=constraints
+VIEW_B2 := VIEW_NAME=b2 VIEW_DB=$(abspath $(BUILD)/b2/eco/results/asap7/$(TOP)/b2/6_final.odb) VIEW_CONSTRAINTS=eco \
+    VIEW_SDC_SOURCED=constraints
 VIEW_1GHZ = VIEW_NAME=1ghz VIEW_DB=$(GRADE_1GHZ_RESULTS)/6_final.odb VIEW_CONSTRAINTS=constraints/1ghz
 VIEW_COMPACT = VIEW_NAME=compact VIEW_DB=$(COMPACT_RESULTS)/6_final.odb VIEW_CONSTRAINTS=constraints/compact
 VIEW_NAME ?= a0
@@ -57,8 +59,8 @@ VIEW_FILES = $(VIEW_DIR)/$(TOP).gds $(VIEW_LAYOUT_FILES) $(VIEW_SPEFS) $(VIEW_MO
 VIEW_PORT_LOGS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
     $(VIEW_DIR)/ports_model_$(mode)_$(corner).log $(VIEW_DIR)/ports_routed_$(mode)_$(corner).log))
 
-.PHONY: views-a0 views-b0 views-b1 views-1ghz views-compact m7-check-a0 m7-check-b0 m7-check-b1 m7-check-1ghz \
-    m7-check-compact port-timing-b1 \
+.PHONY: views-a0 views-b0 views-b1 views-b2 views-1ghz views-compact m7-check-a0 m7-check-b0 m7-check-b1 \
+    m7-check-b2 m7-check-1ghz m7-check-compact port-timing-b1 port-timing-b2 \
     m7-check-broken views views-compare m7-check m7-check-fails views-compare-broken port-timing-a0 port-timing-b0 \
     port-timing-1ghz port-timing-compact port-timing \
     doc-port-timing doc-port-timing-broken
@@ -71,6 +73,9 @@ views-b0:
 
 views-b1:
 	time $(MAKE) --no-print-directory views $(VIEW_B1)
+
+views-b2:
+	time $(MAKE) --no-print-directory views $(VIEW_B2)
 
 views-1ghz:
 	time $(MAKE) --no-print-directory views $(VIEW_1GHZ)
@@ -86,6 +91,9 @@ m7-check-b0:
 
 m7-check-b1:
 	time $(MAKE) --no-print-directory m7-check $(VIEW_B1)
+
+m7-check-b2:
+	time $(MAKE) --no-print-directory m7-check $(VIEW_B2)
 
 m7-check-1ghz:
 	time $(MAKE) --no-print-directory m7-check $(VIEW_1GHZ)
@@ -211,6 +219,9 @@ port-timing-b0:
 port-timing-b1:
 	time $(MAKE) --no-print-directory port-timing $(VIEW_B1)
 
+port-timing-b2:
+	time $(MAKE) --no-print-directory port-timing $(VIEW_B2)
+
 port-timing-1ghz:
 	time $(MAKE) --no-print-directory port-timing $(VIEW_1GHZ)
 
@@ -228,11 +239,11 @@ $(VIEW_DIR)/port_timing_%.log: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_SDC_COPIES) scri
 	mv $@.tmp $@
 
 # the integration table of all five configurations
-PORT_TIMING_CONFIGS := --config A0 $(BUILD)/views/a0 --config B0 $(BUILD)/views/b0 --config B1 $(BUILD)/views/b1 \
+PORT_TIMING_CONFIGS := --config A0 $(BUILD)/views/a0 --config B0 $(BUILD)/views/b0 --config B1 $(BUILD)/views/b1 --config B2 $(BUILD)/views/b2 \
     --config '1 GHz grade' $(BUILD)/views/1ghz \
     --config 'compact derivative' $(BUILD)/views/compact
 
-doc-port-timing: port-timing-a0 port-timing-b0 port-timing-b1 port-timing-1ghz port-timing-compact
+doc-port-timing: port-timing-a0 port-timing-b0 port-timing-b1 port-timing-b2 port-timing-1ghz port-timing-compact
 	python3 scripts/port_timing_table.py $(PORT_TIMING_CONFIGS) --out doc/port_timing.rst
 
 # the table must not be written from a log that lacks a figure
