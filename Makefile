@@ -14,6 +14,7 @@ all: place
 -include tools/checks.mk
 -include tools/eco.mk
 -include tools/b1.mk
+-include tools/b2.mk
 -include tools/views.mk
 -include model/model.mk
 
@@ -126,6 +127,45 @@ b2-patch-mutants: b2-sources
 	python3 scripts/patch_mutants.py eco/b2.patch --tree $(B2_DIR) --design $(B2_DESIGN) --signoff $(CONFIG_B2) \
 	    --work $(B2_DIR)/mutants --jobs 4
 
+# B2's RTL elaborated at 8 and 12 groups, where OPEN's upper registers are built, with the clock gate's
+# model of the patch-line mutant check. Every lint warning fails but the three that the released RTL gives,
+# waived by file and signal: blocking assignments in the SRAM model, and the unused scan input and upper
+# write-data bits
+B2_ELABORATE_DIR := $(B2_DIR)/elaborate
+B2_ELABORATE_GROUPS := 8 12
+b2-elaborate: b2-sources
+	mkdir -p $(B2_ELABORATE_DIR)
+	python3 -c 'import sys; sys.path.insert(0, "scripts"); import patch_mutants; \
+	    print(patch_mutants.CELL_MODELS["ICGx1_ASAP7_75t_L"], end="")' > $(B2_ELABORATE_DIR)/ICGx1_ASAP7_75t_L.sv
+	printf '%s\n' '`verilator_config' \
+	    'lint_off -rule BLKSEQ -file "*/fakeregfile_64x64.sv"' \
+	    'lint_off -rule UNUSEDSIGNAL -file "*/aldhibah_rtr.sv" -match "*scan_in*"' \
+	    'lint_off -rule UNUSEDSIGNAL -file "*/rtr_csr.sv" -match "*csr_wdata*"' > $(B2_ELABORATE_DIR)/waivers.vlt
+	for groups in $(B2_ELABORATE_GROUPS); do \
+	    verilator --lint-only -Wall --top-module $(TOP) -GNUM_GROUPS=$$groups $(B2_ELABORATE_DIR)/waivers.vlt \
+	        $(B2_ELABORATE_DIR)/ICGx1_ASAP7_75t_L.sv $(B2_DIR)/tb/models/fakeregfile_64x64.sv $(B2_RTL_FILES) \
+	        > $(B2_ELABORATE_DIR)/groups_$$groups.log 2>&1 || { cat $(B2_ELABORATE_DIR)/groups_$$groups.log; \
+	        echo "b2-elaborate: FAILED at $$groups groups"; exit 1; }; \
+	    echo "b2-elaborate: $$groups groups, no error or warning"; \
+	done
+
+# B2 from B1's final database (make b1-eco): the spare cells mapped and connected, the changed nets routed,
+# and the final views
+.PHONY: b2-eco b2-measure b2-supply-check b2-picture
+b2-eco: b2-sources b2-synth
+	$(MAKE) --no-print-directory b2-map
+	$(MAKE) --no-print-directory b2-route
+	$(MAKE) --no-print-directory b2-final
+
+# layout measures of B2, with B1's hold buffers named as in B0
+b2-measure:
+	$(MAKE) --no-print-directory measure FLOW_RESULTS=$(B2_RESULTS) FLOORPLAN_DEF_OUT=$(FLOORPLAN_DEF_OUT) \
+	    CHECKS_DIR=$(B2_DIR)/checks MEASURE_OPTIONS='--hold-pattern "(^|[./])(eco_)?hold\d+$$$$"'
+
+# B2 keeps B1's supply wiring
+b2-supply-check:
+	python3 scripts/compare_supply.py $(B1_RESULTS)/6_final.def $(B2_RESULTS)/6_final.def
+
 # layout measures of B1, with the ECO's hold buffers named as in B0
 b1-measure:
 	$(MAKE) --no-print-directory measure FLOW_RESULTS=$(B1_RESULTS) FLOORPLAN_DEF_OUT=$(FLOORPLAN_DEF_OUT) \
@@ -156,7 +196,90 @@ spare-cells-cases:
 	test $$(grep -c '^FAIL' $(CHECKS_DIR)/spare_no_aoi.txt) -eq 1
 	$(if $(wildcard $(ECO_RESULTS)/6_final.def),! $(call SPARE,$(ECO_RESULTS)/6_final.def) > $(CHECKS_DIR)/spare_b0.txt)
 	$(if $(wildcard $(ECO_RESULTS)/6_final.def),grep -x 'FAIL no spare group found' $(CHECKS_DIR)/spare_b0.txt)
+	python3 tests/cases/gen_spare_grid.py --def tests/cases/spare_grid.def --out $(CHECKS_DIR)/spare_used.def \
+	    --connect spare_12_inv0.Y --connect spare_12_nand1.A --connect spare_40_aoi.B2 --connect spare_07_flop.QN
+	$(call SPARE,$(CHECKS_DIR)/spare_used.def --usage) > $(CHECKS_DIR)/spare_used.txt
+	grep -x 'used cells         4: spare_07_flop spare_12_inv0 spare_12_nand1 spare_40_aoi' $(CHECKS_DIR)/spare_used.txt
+	grep -E '^INVx1 +1 used, 119 unused, ' $(CHECKS_DIR)/spare_used.txt
+	grep -E '^NAND2x1 +1 used, 119 unused, ' $(CHECKS_DIR)/spare_used.txt
+	grep -E '^NOR2x1 +0 used, 120 unused, ' $(CHECKS_DIR)/spare_used.txt
+	grep -E '^AOI22x1 +1 used, 59 unused, ' $(CHECKS_DIR)/spare_used.txt
+	grep -E '^DFFHQNx1 +1 used, 59 unused, ' $(CHECKS_DIR)/spare_used.txt
+	grep -x 'spare cells: PASS' $(CHECKS_DIR)/spare_used.txt
+	python3 tests/cases/gen_spare_grid.py --def tests/cases/spare_grid.def --out $(CHECKS_DIR)/spare_no_inv.def \
+	    --connect inv0.Y --connect inv1.Y
+	! $(call SPARE,$(CHECKS_DIR)/spare_no_inv.def --usage) > $(CHECKS_DIR)/spare_no_inv.txt
+	grep -x 'FAIL no unused INVx1 left' $(CHECKS_DIR)/spare_no_inv.txt
+	test $$(grep -c '^FAIL' $(CHECKS_DIR)/spare_no_inv.txt) -eq 1
+	! $(call SPARE,$(CHECKS_DIR)/spare_used.def --type-limit 14.6) > $(CHECKS_DIR)/spare_type_limit.txt
+	grep -x 'FAIL largest distance to an unused INVx1 14.632 um is above 14.6 um' $(CHECKS_DIR)/spare_type_limit.txt
 	@echo "spare-cells-cases: each bad case fails its own check"
+
+# B2's map, with the used cells marked and what is left of each type
+.PHONY: b2-spare-cells b2-mask-layers mask-layers-cases
+b2-spare-cells:
+	$(call SPARE,$(B2_DIR)/eco/results/asap7/$(TOP)/$(B2_VARIANT)/6_final.def --usage --map doc/spare_cells_b2.rst)
+
+# B2 changes metal alone: B1's final GDS against B2's, with M1 to M6 and their vias allowed to differ.
+# The GDS writer puts the DEF's die area, placement blockages and regions on layers that the layer
+# properties leave unnamed (235/0, and the first free numbers 31/0 and 32/0), so they are named here
+PYTHON_EXE ?= python3
+MASK_LAYERS = FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/mask_layers.py $(1) \
+    --name 235/0=DIEAREA --name 31/0=PLACEMENT_BLK --name 32/0=REGIONS
+B2_ALLOWED_LAYERS := M1 M2 M3 M4 M5 V0 V1 V2 V3 V4
+b2-mask-layers:
+	mkdir -p $(B2_DIR)/checks
+	$(call MASK_LAYERS,$(B1_RESULTS)/6_final.gds $(B2_RESULTS)/6_final.gds --allow $(B2_ALLOWED_LAYERS)) \
+	    > $(B2_DIR)/checks/mask_layers.txt; status=$$?; tail -n 1 $(B2_DIR)/checks/mask_layers.txt; exit $$status
+
+# the comparison on small GDS pairs, written into the build folder at each run: a new wire and via on
+# allowed layers pass, a change on a base layer, a moved instance or an unnamed layer fails, and an
+# identical pair passes with nothing differing
+MASK_CASES := $(CHECKS_DIR)/mask_cases
+mask-layers-cases:
+	mkdir -p $(MASK_CASES)
+	$(PYTHON_EXE) tests/cases/gen_mask_cases.py --out $(MASK_CASES)
+	$(call MASK_LAYERS,$(MASK_CASES)/reference.gds $(MASK_CASES)/identical.gds) > $(MASK_CASES)/identical.txt
+	grep -x 'layers that differ none' $(MASK_CASES)/identical.txt
+	grep -x 'cells              0 differ, 0 more on allowed layers only' $(MASK_CASES)/identical.txt
+	grep -x 'instances          0 differ, 0 more on allowed layers only' $(MASK_CASES)/identical.txt
+	grep -x 'mask layers: PASS' $(MASK_CASES)/identical.txt
+	$(call MASK_LAYERS,$(MASK_CASES)/reference.gds $(MASK_CASES)/metal.gds --allow $(B2_ALLOWED_LAYERS)) \
+	    > $(MASK_CASES)/metal.txt
+	grep -x 'layer M2 drawing (20/0) differs by 0.0107 um2, allowed' $(MASK_CASES)/metal.txt
+	grep -x 'layers that differ M1 drawing, V1 drawing, M2 drawing' $(MASK_CASES)/metal.txt
+	grep -x 'instances          0 differ, 1 more on allowed layers only' $(MASK_CASES)/metal.txt
+	grep -x 'mask layers: PASS' $(MASK_CASES)/metal.txt
+	! $(call MASK_LAYERS,$(MASK_CASES)/reference.gds $(MASK_CASES)/base.gds --allow $(B2_ALLOWED_LAYERS)) \
+	    > $(MASK_CASES)/base.txt
+	grep -x 'FAIL layer Active drawing (11/0) differs by 0.0117 um2' $(MASK_CASES)/base.txt
+	grep -x 'FAIL cell case_cell differs (Active drawing)' $(MASK_CASES)/base.txt
+	grep -x 'mask layers: FAIL' $(MASK_CASES)/base.txt
+	! $(call MASK_LAYERS,$(MASK_CASES)/reference.gds $(MASK_CASES)/moved.gds --allow $(B2_ALLOWED_LAYERS)) \
+	    > $(MASK_CASES)/moved.txt
+	grep -x 'FAIL instance case_cell r0 at (0.5400, 0.0000) moved to r0 at (0.5940, 0.0000)' $(MASK_CASES)/moved.txt
+	grep -x 'mask layers: FAIL' $(MASK_CASES)/moved.txt
+	! FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/mask_layers.py $(MASK_CASES)/reference.gds $(MASK_CASES)/unnamed.gds \
+	    > $(MASK_CASES)/unnamed.txt
+	grep -x 'FAIL layer 31/0 of $(MASK_CASES)/unnamed.gds is not in the layer map' $(MASK_CASES)/unnamed.txt
+	grep -x 'mask layers: FAIL' $(MASK_CASES)/unnamed.txt
+	@echo "mask-layers-cases: each case behaves as expected"
+
+# the routed layout with the spare cells that B2 uses (red), flight lines of the change (yellow) and the
+# groups that it leaves whole (cyan)
+B2_PICTURE := $(B2_DIR)/$(TOP)_b2_final.png
+b2-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B2_RESULTS)/6_final.def PICTURE_PNG=$(abspath $(B2_DIR)/layout.png) \
+	    PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_USED_MARKS=$(B2_DIR)/used_marks.txt \
+	    PICTURE_LINE_MARKS=$(B2_DIR)/line_marks.txt PICTURE_SPARE_MARKS=$(B2_DIR)/spare_marks.txt \
+	    openroad -exit -no_init -threads 4 eco/b2_picture.tcl > $(B2_LOGS)/6_picture.log 2>&1 \
+	    || { tail -n 20 $(B2_LOGS)/6_picture.log; exit 1; }
+	test -s $(B2_DIR)/used_marks.txt && test -s $(B2_DIR)/line_marks.txt && test -s $(B2_DIR)/spare_marks.txt
+	convert $(B2_DIR)/layout.png -fill none -strokewidth 2 -stroke yellow -draw "$$(cat $(B2_DIR)/line_marks.txt)" \
+	    -strokewidth 3 -stroke red -draw "$$(cat $(B2_DIR)/used_marks.txt)" \
+	    -stroke cyan -draw "$$(cat $(B2_DIR)/spare_marks.txt)" $(B2_PICTURE)
+	convert $(B2_PICTURE) -resize 640x -colors 96 PNG8:doc/images/$(TOP)_b2.png
+	@echo "picture: $(B2_PICTURE)"
 
 # the routed layout with the patch (red) and the spare groups (cyan) marked
 B1_PICTURE := $(B1_DIR)/$(TOP)_b1_final.png
@@ -265,15 +388,15 @@ check-design-1ghz:
 clean:
 	rm -rf $(BUILD)/*
 
-# release: A0, B0 and B1 (the ECOs included), the 1 GHz grade and the compact derivative rebuilt to GDS, the
-# five whole sign-offs, the compact's drop at its other three bump registrations and the project's own checks;
-# every step runs, and the summary line counts them. SIGNOFF_FLAGS=--release for a release run. A whole run
-# spends most of its time in two single-threaded constraint audits, so the runs go side by side at 4
-# threads each, with the own checks beside them
+# release: A0, B0, B1 and B2 (the ECOs included), the 1 GHz grade and the compact derivative rebuilt to GDS,
+# the six whole sign-offs, the compact's drop at its other three bump registrations and the project's own
+# checks; every step runs, and the summary line counts them. SIGNOFF_FLAGS=--release for a release run. A
+# whole run spends most of its time in two single-threaded constraint audits, so the runs go side by side at
+# 4 threads each, with the own checks beside them
 CONFIG_B0 := signoff/$(TOP)_b0.toml
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 4
-SIGNOFF_RUNS := signoff-a0 signoff-1ghz signoff-b0 signoff-compact signoff-b1 signoff-compact-x25y0 \
+SIGNOFF_RUNS := signoff-a0 signoff-1ghz signoff-b0 signoff-compact signoff-b1 signoff-b2 signoff-compact-x25y0 \
     signoff-compact-x0y25 signoff-compact-x25y25
 # when each run begins: not before its minute after the start, and only while fewer runs than its cap are
 # still running. Release 1.1 measured the memory: three whole runs started together peaked above the
@@ -282,21 +405,25 @@ SIGNOFF_RUNS := signoff-a0 signoff-1ghz signoff-b0 signoff-compact signoff-b1 si
 # 11.5 GB in its constraint audits and more in its timing checks (run record 11), so the fourth whole run
 # waits until fewer than three are running. In release 1.3's run A0 and the grade ended after 37 and 39
 # minutes, and B0, the compact and B1 then started within two minutes of each other; the three left 7.1 GB
-# free and B1's was killed. B1 therefore waits until at most one other run is left. Runs start in the
-# order listed, so that the drop runs, which time nothing and keep to three runs at once, never take B1's
-# place, and a run takes its place under a lock, so that two runs waiting for one place never both take it
-SIGNOFF_START_MIN := 0 0 45 46 47 100 100 100
-SIGNOFF_CAP := 9 9 9 3 2 3 3 3
+# free and B1's was killed. B1 therefore waits until at most one other run is left, and B2, whose run is
+# B1's in size, waits likewise. Runs start in the order listed, so that the drop runs, which time nothing
+# and keep to three runs at once, never take B1's or B2's place, and a run takes its place under a lock,
+# so that two runs waiting for one place never both take it
+SIGNOFF_START_MIN := 0 0 45 46 47 48 100 100 100
+SIGNOFF_CAP := 9 9 9 3 2 2 3 3 3
 SIGNOFF_STEPS := sdc-check layout-check checks eco-measure supply-check supply-check-broken \
     1ghz-layout-check 1ghz-checks outline-check-1ghz outline-check-broken compact-layout-check compact-checks \
     b1-measure b1-supply-check b1-spare-cells spare-cells-cases b1-model-test b1-patch-mutants \
-    views-a0 views-b0 views-b1 views-1ghz views-compact views-compare-broken \
-    m7-check-a0 m7-check-b0 m7-check-b1 m7-check-1ghz m7-check-compact m7-check-broken \
-    port-timing-a0 port-timing-b0 port-timing-b1 port-timing-1ghz port-timing-compact doc-port-timing-broken
+    b2-measure b2-supply-check b2-spare-cells b2-mask-layers mask-layers-cases b2-model-test b2-elaborate \
+    b2-patch-mutants \
+    views-a0 views-b0 views-b1 views-b2 views-1ghz views-compact views-compare-broken \
+    m7-check-a0 m7-check-b0 m7-check-b1 m7-check-b2 m7-check-1ghz m7-check-compact m7-check-broken \
+    port-timing-a0 port-timing-b0 port-timing-b1 port-timing-b2 port-timing-1ghz port-timing-compact \
+    doc-port-timing-broken
 
 # the drop runs come from a pattern rule, which make skips for a phony target, so only the whole runs are
 # phony here
-.PHONY: signoff-a0 signoff-b0 signoff-b1 signoff-1ghz signoff-compact
+.PHONY: signoff-a0 signoff-b0 signoff-b1 signoff-b2 signoff-1ghz signoff-compact
 
 signoff-a0:
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
@@ -306,6 +433,9 @@ signoff-b0:
 
 signoff-b1:
 	signoff run $(CONFIG_B1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/b1
+
+signoff-b2:
+	signoff run $(CONFIG_B2) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/b2
 
 signoff-1ghz:
 	signoff run $(CONFIG_1GHZ) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/1ghz
@@ -322,6 +452,7 @@ signoff: final
 	$(MAKE) --no-print-directory 1ghz-final
 	$(MAKE) --no-print-directory compact-final
 	$(MAKE) --no-print-directory b1-eco
+	$(MAKE) --no-print-directory b2-eco
 	mkdir -p $(BUILD)/signoff
 	rm -rf $(BUILD)/signoff/*.running $(BUILD)/signoff/*.started $(BUILD)/signoff/*.rc $(BUILD)/signoff/schedule.lock
 	@set -- $(SIGNOFF_START_MIN); caps=($(SIGNOFF_CAP)); index=0; previous=""; for run in $(SIGNOFF_RUNS); do \
@@ -386,7 +517,8 @@ placed-netlist-eqcheck: $(PLACED_NETLIST)
 # the test command: every step runs, and the summary line counts them
 CI_STEPS := check-function check-design-1ghz model-test sdc-check synth place early layout-check layout-check-cases \
     placed-netlist-eqcheck checks 1ghz-place 1ghz-layout-check compact-place compact-layout-check \
-    compact-layout-check-broken b1-check-function b1-model-test b1-patch-mutants spare-cells-cases
+    compact-layout-check-broken b1-check-function b1-model-test b1-patch-mutants spare-cells-cases \
+    b2-check-function b2-model-test b2-elaborate b2-patch-mutants mask-layers-cases
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
