@@ -381,3 +381,54 @@ the placement, routing and sign-off runs of ``runs/``.
        500 moved are goals of B1's sign-off configuration, which a release run
        must pass.
      - the goals of B1's sign-off and its run record
+
+.. list-table:: Review of revision B2's plan
+   :header-rows: 1
+   :widths: 36 9 30 25
+
+   * - case
+     - severity
+     - fix
+     - covering test or run
+   * - x1 spare cells cannot drive about 40 um within 100 ps at SS: an x1
+       inverter, NAND2 or AOI22 reaches 100 ps at about 8 fF, and 40 um of
+       wire with one input is about 8.4 fF. B1's first trial measured
+       115.9 ps on 20 to 45 um of x1 inverters.
+     - high
+     - Every new net is budgeted from the library before routing: an x1 gate
+       drives up to 25 um and a spare BUFx2 up to 60 um, and a longer net gets
+       a spare BUFx2 within its driver's reach. The selection sits in the
+       three groups nearest the decode, and each in-flight register's only
+       new load is an inverter in its nearest group. Selects that the change
+       slows past 90 ps on placement estimates get a spare BUFx2 at their
+       driver. Each trial is judged on its global routes before the detailed
+       route.
+     - the mapping stage's budget and global-route figures (``make b2-map``),
+       B2's sign-off (``electrical``) and the net table of run record 15
+   * - A select net per output may exist only inside a combined gate of B1's
+       decode, whose first level has AO32 and AO332 gates with three-input
+       products.
+     - medium
+     - The ECO reads each output's select at its flags' product terms in B1's
+       netlist and stops on anything it cannot map. Output 7's select exists
+       only inside its AO32 gates and is built again from a spare NAND2 and
+       inverter.
+     - B2's sign-off (``equiv``, ``rtl``) and the ECO's cell list in run
+       record 15
+   * - At 8 groups the new bit has no upper read register: B1's patch builds
+       ``read_high`` and ``rdata_high`` only above 8 groups, holding bits 8 to
+       ``G-1``, and no test reaches this at 6 groups.
+     - medium
+     - B2's patch builds the upper registers from 8 groups on, holding bits 8
+       to ``G``. The patched RTL is elaborated at 8 and 12 groups, and the
+       patched model's ``OPEN`` tests run at 6, 8 and 12 groups.
+     - ``make b2-elaborate`` and ``make b2-model-test`` in CI
+   * - B2's bench would read B1's vectors: B1's patch names
+       ``build/b1/tests/cases/vectors_*.hex`` in the bench and the generator,
+       and generating B2's there would overwrite B1's.
+     - low
+     - B2's copies, vectors and generator live in ``build/b2``, and the
+       patched bench reads them there.
+     - B2's bench (``vectors``) in its sign-off and in CI
+       (``make b2-check-function``), with B1's bench run beside it
+       (``make b1-check-function``)

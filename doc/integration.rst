@@ -306,6 +306,73 @@ revision that changes metal alone uses them as follows:
    unchanged (keep ``base_layers``).
 
 
+Revision B2
+-----------
+
+B2 is a change in metal alone on B1's routed database, made from B1's spare
+cells. ``OPEN[o]`` gains bit ``G`` (bit 6 at 6 groups), which reads 1 while 64
+cells sent on output ``o`` are not yet credited, so that software tells an
+output held by its receiver's space (bit ``G`` at 1, every group bit at 0)
+from one held by its credits (a group bit at 0 with bit ``G`` at 0). ``INFO``
+reads 0xB206: its bit 8 is now 0 and bit 9 is 1. The register map and what
+bit ``G`` reads around credits, grants, limit writes and resets are in the
+interface specification. Software that reads bit 6 of ``OPEN`` in B1 sees 0
+there, so it must check ``INFO[15:8]`` for 0xB2 before it takes bit ``G`` as
+the receiver-full flag.
+
+No cell moved, so B2's pins, pin order, outline, SRAMs, supply grid and feed
+points, reserved M7 tracks and clock tree are B1's, and the level above
+changes nothing at the pins. The masks that differ from B1's are V1, M2, V2,
+M3, V3, M4, V4 and M5 (``make b2-mask-layers``); M5 changes only at ``INFO``'s
+two port pins, and M6 and above, V5 and above and every base layer are B1's.
+``make views-b2``, ``make m7-check-b2`` and ``make port-timing-b2`` give its
+views and checks under the same names as for the other configurations.
+
+B2 uses 39 of the 660 spare cells, in 14 groups between the allocator and the
+register port (``doc/spare_cells_b2.rst`` marks them). What is left for the
+next change:
+
+.. list-table:: Spare cells left after B2
+   :header-rows: 1
+
+   * - cell
+     - used
+     - left
+     - farthest point of the rows from an unused one
+   * - INVx1
+     - 13
+     - 107
+     - 23.7 um
+   * - NAND2x1
+     - 9
+     - 111
+     - 23.7 um
+   * - NOR2x1
+     - 2
+     - 118
+     - 14.6 um
+   * - AOI22x1
+     - 4
+     - 56
+     - 23.9 um
+   * - OAI22x1
+     - 0
+     - 60
+     - 14.8 um
+   * - BUFx2
+     - 11
+     - 49
+     - 35.6 um
+   * - DFFHQNx1
+     - 0
+     - 60
+     - 15.9 um
+
+The farthest points lie around the allocator and the decode, where B2 took
+the cells, so a later change there reaches the groups one pitch further out
+(about 19 by 21 um), and its long nets need buffers from groups beyond those.
+
+
 The 1 GHz grade
 ---------------
 

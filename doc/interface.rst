@@ -637,6 +637,96 @@ fall between C0 and C2 of the read's own handshake may be seen or not.
 ``INFO``'s bits 7 to 0, the register-port timing, the resets and the errors are
 as in A0 and B0.
 
+Revision B2 registers
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision B2 adds one bit to each ``OPEN[o]``, so that the management can tell
+an output held back by its receiver's space from one held back by its credits,
+and the revision byte 0xB2 in ``INFO``. Its pins, traffic and every other
+register are as in B1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 14 44
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - ``0x00``
+     - ``INFO``
+     - RO
+     - constant
+     - ``[15:8]`` 0xB2, ``[7:4]`` 0, ``[3:0]`` ``G`` (``0xB206`` at the chosen 6 groups)
+   * - ``0x01 + o``, ``o < 10``
+     - ``OPEN[o]``
+     - RO
+     - 0, then see below
+     - bit ``g`` (``g < G``) as in B1; bit ``G`` is 1 while 64 cells sent on
+       output ``o`` are not yet credited; the bits above ``G`` read 0
+
+Bit ``G`` (bit 6 at the chosen 6 groups, bit 8 at 8 groups and bit 12 at 12)
+is registered at the same edge and from the same count as the group flags: it
+is 1 when the in-flight count of output ``o`` (cells sent and not yet
+credited, in all groups) stands at 64 after edge ``n``. A read returns it as
+registered at the edge before its access edge. The group flags need fewer
+than 64 cells in flight, so a 1 in bit ``G`` always comes with 0 in every
+group bit. A group bit at 0 with bit ``G`` at 0 is held by that group's
+credits, that is by ``LIMIT[g]``. A write to ``OPEN[o]`` is still ignored and
+not counted.
+
+.. list-table:: What bit ``G`` of an ``OPEN[o]`` read returns
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - bit ``G`` read
+   * - fewer than 64 cells outstanding on ``o``
+     - 0
+   * - 64 cells outstanding on ``o`` (the receiver full, its credits
+       withheld)
+     - 1, with every group bit 0
+   * - one credit returned to a full receiver
+     - a credit sampled on ``credit_in`` at edge ``n`` lowers the count at
+       edge ``n+1``, so a read whose access edge is ``n+2`` or later returns
+       0 and an earlier one returns 1. If a cell waits for the output, its
+       grant at edge ``n+2`` can fill the receiver again, and later reads
+       give 1 again.
+   * - ``LIMIT[g]`` is 0 for every group
+     - 0 once the cells sent before the limits fell are credited, since no
+       cell is sent at a limit of 0; every group bit reads 0
+   * - during the core reset
+     - the count is 0, and the read waits until the reset ends
+   * - the first access after a core reset
+     - 0, since the reset clears the count
+   * - the first access after a register-port reset alone
+     - the bit as it stands, since that reset does not reach the core
+
+Where a read meets other events:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - an ``OPEN[o]`` read and a grant of output ``o`` at the access edge
+     - the read returns the bit before the grant, which counts from the
+       next read on
+   * - an ``OPEN[o]`` read and a credit on output ``o`` at one edge
+     - as in the table above: seen from access edge ``n+2`` on, for bit
+       ``G`` and the group bits alike
+   * - an ``OPEN`` read after a ``LIMIT[g]`` write
+     - bit ``G`` does not depend on the limits; the group bits follow B1's
+       rule (a write at access edge ``k`` is first returned at access edge
+       ``k+2``)
+
+At 8 groups and more, bit ``G`` lies in ``csr_rdata[15:8]`` and is held and
+crossed by the upper read registers as the lower byte is, so a read returns
+all of ``OPEN[o]`` from one access edge. ``INFO``'s bits 7 to 0, the
+register-port timing, the resets and the errors are as in A0, B0 and B1.
+
 Resets
 ------
 

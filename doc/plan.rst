@@ -743,6 +743,173 @@ would hold 12.4 um after the moves, for 24 more groups. The 60 groups of 11
 cells take 68.2 um2, 0.63% of the cell area.
 
 
+Revision B2
+-----------
+
+``OPEN`` shows which groups of an output are held back, but not whether their
+credits or the receiver's space hold them, and the switch's management must
+tell the two apart to choose between raising a limit and finding a slow link.
+Revision B2 adds that one bit to ``OPEN[o]`` (bit ``G``, bit 6 at 6 groups)
+and the revision byte 0xB2 in ``INFO`` (see the register map's section on
+revision B2 in the interface specification). It is made in metal alone on
+B1's routed database, from B1's spare cells, so that it costs metal masks
+only. Its limits, clocks, modes, ports, pins, outline, SRAMs, supply grid and
+clock tree are B1's, which are B0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - B2
+   * - margins
+     - B1's: 35 ps setup and 10 ps hold uncertainty, 100 ps transition, hold
+       also at FF
+   * - cells added, removed, resized or moved, fill included
+     - none
+   * - gates of the change and repair buffers
+     - B1's spare cells only
+   * - new registers, clock sinks and crossings
+     - none
+
+Change in RTL and gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+As for B1, the released RTL, testbench, model and scripts stay as they are,
+and so does B1's patch. B2's changes are one further patch
+(``eco/b2.patch``), which ``make b2-sources`` applies after B1's to copies in
+``build/b2``, where the vectors are generated again by the patched model.
+B2's design description names the copies, and B1's copies and vectors in
+``build/b1`` are untouched. The allocator passes bit 6 of each output's
+in-flight count to the register port as ``receiver_full``. The count never
+exceeds 64, so that bit alone says 64, and the RTL uses it directly so that
+the gates match it register for register. ``rtr_open_read`` returns it as bit
+``G`` of the addressed output. The RTL keeps its range of 6 to 12 groups: at
+6 and 7 groups bit ``G`` lies in the core's 8-bit read-data register
+``read_low``, and from 8 groups on the upper read registers (``read_high`` on
+``clk_core``, ``rdata_high`` on ``clk_csr``) hold bits 8 to ``G``. B1's patch
+built them only above 8 groups and one bit narrower. ``make b2-elaborate``
+elaborates the patched RTL at 8 and 12 groups.
+
+At 6 groups the change in gates is the one that the RTL describes:
+
+- bit 6 of ``read_low`` gains an OR of a 10-to-1 selection of the in-flight
+  registers' bit 6, selected by B1's ``OPEN`` address decode and enabled by
+  the access, as B1's ``OPEN`` value is, so its next state becomes
+  ``read_next | (access & full_selected)``;
+- ``INFO``'s bit 8 becomes constant 0 and bit 9 takes the held ``INFO``-read
+  flag, so the two port nets exchange their drivers (B1's port buffer and
+  bit 9's tie cell).
+
+No register, clock sink or crossing is added. B1's netlist was read for the
+net that selects each output, at the flag's product term in the decode's
+AND-OR gates. Nine outputs have a select net of their own. Output 7's select
+exists only inside its AO32 gates, as the AND of ``eco_decode_009`` and
+``net12592`` (the held address's bit 0, inverted and buffered), so it is
+built again from a spare NAND2 and inverter.
+
+Spare cells of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/b2_map.tcl`` finds every object by query on a copy of B1's final
+database and maps the change onto free spare cells. B1's select nets stand at
+29 to 87 ps at SS (extracted), three of them from AND5x1 cells at 80 to 87 ps,
+so the selection's first level sits in the three groups nearest the decode, by
+the distance from the mean of the select nets' 80 pins: group 25 (10.2 um),
+24 (17.7 um) and 35 (22.1 um). Each group offers an AOI22 for two outputs and
+two NAND2 for one each. The NAND2 and NOR2 stages that OR the active-low terms
+then run south through groups 15 and 14 towards ``read_low[6]``, and the
+AOI22 and inverter that OR the enabled value into its next state take group
+14's AOI22 and the free inverter nearest the register (group 4).
+
+.. list-table:: Gates of the change
+   :header-rows: 1
+
+   * - gate
+     - spare
+     - function
+   * - ``full_o`` (10)
+     - one inverter in the group nearest each in-flight register
+     - ``in_flight[6]`` of output ``o``, the register's only new load
+   * - ``select_7_n``, ``select_7``
+     - group 25 NAND2 and inverter
+     - output 7's select
+   * - ``term_24``, ``term_36``, ``term_57``
+     - AOI22 of groups 24, 25 and 35
+     - ``~(select & full)`` for outputs 2 and 4, 3 and 6, 5 and 7
+   * - ``term_0``, ``term_1``, ``term_9``, ``term_8``
+     - NAND2 of groups 24, 24, 25 and 35
+     - ``~(select & full)`` for outputs 0, 1, 9 and 8
+   * - ``any_578``, ``any_369``, ``none_356789``
+     - group 35 NAND2, group 15 NAND2 and NOR2
+     - OR of the terms of outputs 3 and 5 to 9, active low
+   * - ``any_024``, ``any_1``, ``none_0124``, ``full_selected``
+     - group 14 NAND2, inverter, NOR2 and NAND2
+     - OR of all ten terms
+   * - ``read_next_6_n``, ``read_next_6``
+     - group 14 AOI22, group 4 inverter
+     - ``read_next | (access & full_selected)`` into ``read_low[6]``
+
+Each in-flight register takes the free inverter nearest it, the nearest
+registers first. Group 46 is the nearest for four registers (outputs 6 to 9)
+and has two inverters, so outputs 7 and 8 take inverters 19.5 and 16.1 um
+away (groups 45 and 47), above the 15 um that the spare grid gives to a group.
+The other eight lie 2.5 to 13.1 um away.
+
+Slew budgets
+~~~~~~~~~~~~
+
+Every new net is budgeted from the library before it is routed. At SS an x1
+inverter, NAND2 or AOI22 reaches 100 ps at about 8 fF, and a BUFx2 at about
+16.5 fF. With the platform's 0.185 fF/um and one input of about 1 fF, and the
+ratio between that estimate and B1's first trial (115.9 ps on 20 to 45 um of
+x1 inverters), an x1 gate is given 25 um and a BUFx2 60 um from its pin to its
+farthest load. A new net beyond its driver's reach gets the free BUFx2 within
+that reach whose output has the farthest load within 60 um and whose way is
+shortest. Eight nets are so repeated: seven of the in-flight bits on their
+way from the registers (about 40 to 65 um, output 0's twice) and the OR of
+outputs 5, 7 and 8 on its 42.6 um to group 15.
+
+The select nets gain short branches, but three of them are driven by B1's
+AND5x1 cells at 80 to 87 ps (extracted), and a branch of 12 to 15 um to the
+selection took them to 108 to 129 ps on global routes in the first mapping.
+Each select above 90 ps on placement estimates after the change
+(``B2_SELECT_SLEW``) therefore gets the free BUFx2 nearest its driver, which
+takes every load of the select: groups 24, 25 and 14 for ``eco_decode_012``,
+``_018`` and ``_019``. These three buffers are the transition repair of the
+change, and they come from the spares too.
+
+The changed nets are routed on M2 to M4 (``B2_TOP_LAYER``), the lowest range
+that takes them. The global router is given that range, and each opened net
+gets it as its own routing range and is routed first, so that it keeps to its
+guides' layers. Without the net's own range the router took 38 of the 78 nets
+onto M5 to M7, some of them 12 um up M7, which the level above reserves.
+``INFO``'s port pins stand on M5, so bits 8 and 9 reach it at their pins.
+Run record 15 has each net's routed length and extracted slew against its
+budget.
+
+Masks
+~~~~~
+
+No cell, fill cell included, moves or changes, so the base layers up to M1
+stay as they are. The new wires and vias lie on V1 to M4, with short pieces
+on V4 and M5 at ``INFO``'s two port pins, and the router moves a few
+neighbouring wires on those layers to make room. ``make b2-mask-layers``
+compares B1's final GDS with B2's, layer by layer, and fails if any layer
+outside M1 to M5 and V0 to V4 differs or any cell or instance of the layout
+differs. The masks that change are V1, M2, V2, M3, V3, M4, V4 and M5.
+
+Spare cells after B2
+~~~~~~~~~~~~~~~~~~~~
+
+B2 uses 39 spare cells (13 inverters, 9 NAND2, 2 NOR2, 4 AOI22 and 11 BUFx2)
+in 14 groups, all of them between the allocator and the register port, and
+leaves 46 groups whole. ``make b2-spare-cells`` marks them in the map
+(``doc/spare_cells_b2.rst``) and gives, for each cell type, the largest
+distance from any point of the rows to an unused cell of that type. That
+distance rose to about 24 um for inverters, NAND2 and AOI22 and to 35.6 um
+for BUFx2 around the allocator, and stays under 16 um for NOR2, OAI22 and the
+flip-flop.
+
 RTL freeze
 ----------
 
