@@ -66,6 +66,22 @@ aldhibah_rtr_b1,setup_slack_ns,0.191274
 aldhibah_rtr_b1,synth_cells,63743
 aldhibah_rtr_b1,timed_endpoints,58998
 aldhibah_rtr_b1,wire_length_um,521149
+aldhibah_rtr_b2,bench_cycles,2937
+aldhibah_rtr_b2,bench_idle_latency_cycles,6
+aldhibah_rtr_b2,bench_throughput_gbps,544
+aldhibah_rtr_b2,cell_area_um2,10826
+aldhibah_rtr_b2,core_area_um2,23950.3
+aldhibah_rtr_b2,die_area_um2,24810.5
+aldhibah_rtr_b2,excepted_endpoints,3656
+aldhibah_rtr_b2,exceptions,14
+aldhibah_rtr_b2,hold_slack_ns,0.004672
+aldhibah_rtr_b2,max_delays_ns,1.1765
+aldhibah_rtr_b2,period_ns,1.1765
+aldhibah_rtr_b2,power_mw,66.2947
+aldhibah_rtr_b2,setup_slack_ns,0.191241
+aldhibah_rtr_b2,synth_cells,63168
+aldhibah_rtr_b2,timed_endpoints,58998
+aldhibah_rtr_b2,wire_length_um,522214
 aldhibah_rtr_compact,bench_cycles,2937
 aldhibah_rtr_compact,bench_idle_latency_cycles,6
 aldhibah_rtr_compact,bench_throughput_gbps,544
