@@ -179,8 +179,22 @@ Area is standard-cell area without the SRAMs (2,341 um2 for the ten).
      - 0 (deck)
      - 10,740, 10,745, 10,826, 11,399 and 11,074
      - ``r14_release.rst``
+   * - 15
+     - ``5328da2``
+     - revision B2, a change in metal alone on B1 (bit ``G`` of ``OPEN``,
+       ``INFO`` 0xB206) from 39 of B1's spare cells, and its whole sign-off
+       with ``--record``, SIGNOFF PASS; no cell added, removed, resized or
+       moved, 85 nets rerouted, 8 masks changed
+     - +191.2
+     - 0
+     - +4.7 (10 ps uncertainty)
+     - 0
+     - 0 (deck)
+     - 10,826
+     - ``r15_b2_eco.rst``
 
 ``signoff.csv`` holds the figures that run 06 recorded for A0
 (``aldhibah_rtr``), run 07 for B0 (``aldhibah_rtr_b0``), run 09 for the
 1 GHz grade (``aldhibah_rtr_1ghz``), run 11 for the compact derivative
-(``aldhibah_rtr_compact``) and run 13 for B1 (``aldhibah_rtr_b1``).
+(``aldhibah_rtr_compact``), run 13 for B1 (``aldhibah_rtr_b1``) and run 15 for
+B2 (``aldhibah_rtr_b2``).

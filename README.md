@@ -13,7 +13,10 @@ Sizing). Revision B0 is a hold and transition ECO of A0's routed database.
 Revision B1 is a functional ECO of B0's routed database: read-only `OPEN`
 registers show for each output the destination groups that credits or the
 receiver's space hold back, `INFO` reads 0xB106, and 60 spare groups are
-placed for later changes in metal alone.
+placed for later changes in metal alone. Revision B2 is a change in metal
+alone on B1's routed database, made from 39 of those spare cells: bit 6 of
+`OPEN[o]` reads 1 while the output's receiver is full, so that software tells
+a slow link from a low limit, and `INFO` reads 0xB206.
 The 1 GHz speed grade is the same RTL synthesized and laid out again for a
 1.0 ns core clock on A0's outline, pins, SRAM placement, power grid and M7
 reservation, with B0's hold and transition margins; at ten cells a cycle it
@@ -33,6 +36,16 @@ compact-doc-picture` the compact derivative's
 (`doc/images/aldhibah_rtr_compact.png`).
 
 ## Targets and results
+
+Revision B2 is signed off by its recorded run: a whole `signoff run
+signoff/aldhibah_rtr_b2.toml --record` on a clean checkout of commit `5328da2`,
+built there from scratch with A0's, B0's and B1's DEFs byte-identical to
+release 1.3's, gave SIGNOFF PASS (29 checks, 27 minutes at 8 threads, frozen
+10 of 10 with base layers kept and nothing excepted, goals 8 of 8 with no
+cell added, removed, resized or moved; `runs/r15_b2_eco.rst`). Release 1.4,
+which adds B2 to `make signoff` (six whole runs, the compact's three drop runs
+and 47 own steps), was started with `--release` on a fresh clone of `a7103ac`
+and has no result yet; until it ends, the release in force is 1.3.
 
 This is release 1.3 of revisions A0, B0 and B1, of the 1 GHz grade and of the
 compact derivative. One run of `make signoff SIGNOFF_FLAGS=--release` on a
@@ -60,28 +73,28 @@ below are those of the recorded runs (`runs/r06_recorded_signoff_head.rst`,
 checks found within 2%; `runs/signoff.csv` holds them. No item stands in a
 pending list.
 
-| target | specification | A0 | B0 | B1 | 1 GHz grade | compact derivative | source |
-|---|---|---|---|---|---|---|---|
-| core clock, setup at SS | 850 MHz (1,176.5 ps) in A0, B0 and B1, 1 GHz (1,000 ps) in the grade; 35 ps uncertainty, 5% OCV | +198.1 ps (`func`), +328.7 ps (`shift`) | +198.0 ps (`func`), +328.7 ps (`shift`) | +191.3 ps (`func`), +280.9 ps (`shift`) | +76.3 ps (`func`), +169.4 ps (`shift`) | +200.5 ps (`func`), +320.7 ps (`shift`) | sign-off slack, both modes, SS/TT/FF |
-| hold at SS, TT and FF | 5 ps uncertainty in A0, 10 ps in B0, B1, the grade and the compact | +20.8, +14.3, +8.0 ps | +18.7, +10.4, +4.7 ps | +18.8, +10.2, +4.7 ps | +22.7, +13.3, +5.2 ps | +26.1, +14.8, +7.2 ps | sign-off slack |
-| max transition | 100 ps on clocks; on data 150 ps in A0, 100 ps in B0, B1, the grade and the compact | met, worst data pin 111.0 ps at SS | met, worst data pin 93.9 ps at SS | met, worst data pin 93.9 ps at SS | met, worst pin 84.1 ps at SS (a clock pin) | met, worst data pin 91.4 ps at SS | sign-off electrical |
-| port budgets | 530 ps in, 470 ps out; register port 4 ns | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | sign-off sdc, slack |
-| clock tree | 60 ps clock-pin slew at TT; port registers near the mean arrival | 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps; 222 ps mean arrival at SS | same tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | B0's tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | 47.5 ps slew; port skew 7.0 ps; register skew 18.3 ps; 220 ps mean arrival at SS | 49.1 ps slew; port skew 5.1 ps; 214.5 ps mean arrival at SS | sign-off clocks |
-| clock insertion | under 300 ps | `clk_core` 158 to 212 ps | same tree | B0's tree, `clk_core` 159 to 212 ps | `clk_core` 156 to 210 ps | `clk_core` 159 to 212 ps | `make measure` |
-| SLVT share | at most 28% of cells | 1.54% | 1.55% | 1.54% | 2.85% | 1.57% | `make measure` |
-| outline | 24,600 to 25,000 um2; 3:2 at 46% starting utilization in A0, A0's outline in the grade; 19,450 to 19,850 um2, 3:2, in the compact | 24,810.5 um2; core 189.54 x 126.36 um; 46.12% at the floorplan, 55.13% final | frozen | frozen | A0's; 46.49% at the floorplan, 57.89% final | 19,785.1 um2 (window 19,450 to 19,850); core 168.912 x 112.590 um; 58.09% at the floorplan, 71.11% final | sign-off goals, `make measure`, `make outline-check-1ghz` |
-| pins | ports 0-4 west, 5-9 east in port order; register port, clocks and scan south; A0's in the grade | met | frozen | frozen | equal to A0's | A0's edges, order and layers, bands of 23.058 um | `make layout-check`, sign-off frozen, `make outline-check-1ghz` |
-| routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | 55.94% of M7 free, reserved tracks open in the abstract | 55.91% free, open | 55.87% free, open | 55.54% free, open | 53.33% free, open | sign-off routing, `make measure`, `make m7-check-a0`/`-b0`/`-1ghz` |
-| static IR drop | 3% a rail (18.9 mV); 2.5 mW per SRAM, 2.95 mW in the grade; the compact at four bump registrations | 2.07% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.36% (14.9 mV), estimate | 2.40% (15.1 mV) at A0's registration; 1.75%, 2.37%, 1.76% at the other three; estimate | sign-off ir |
-| DRC, LVS | no class beyond a stock block's | met | met | met | met | met | sign-off drc, lvs |
-| throughput | 544 Gb/s; 640 Gb/s in the grade | 544.0 Gb/s | same RTL | 544 Gb/s | 640 Gb/s (ten cells a cycle at 1 GHz) | 544 Gb/s | bench, `+test=workload`; sign-off goals |
-| idle latency | at most 8 cycles | 6 cycles | same RTL | 6 cycles | 6 cycles | 6 cycles | bench, `+test=latency` |
-| cells | 63,529 planned at 6 groups (`doc/plan.rst`, Sizing) | 63,529 synthesized, 74,420 placed | 74,480 placed | 63,743 synthesized from B1's RTL, 75,298 placed | 64,426 synthesized, 81,660 placed | A0's netlist (63,529), 78,571 placed | sign-off size, placement |
-| power | | 66.3 mW on the workload, 45.7 mW of it in the SRAMs (estimate) | 66.3 mW (estimate) | 66.3 mW (estimate) | 75.9 mW at 1 GHz, 51.5 mW in the SRAMs (estimate) | 66.3 mW, 45.6 mW in the SRAMs (estimate) | sign-off power |
-| hold buffers | under 8% of cell area | 3,950 cells, 3.16% | 3,962 cells, 3.17% | 3,962 cells, 3.15% | 6,499 cells, 4.82% | 4,367 cells, 3.52% | `make measure`, `make eco-measure` |
-| ECO size | at most 2,000 added or resized, 500 moved | | 60 added and 27 resized (87), 17 moved, 172 nets rerouted | 820 added (116 patch, 660 spare) and 1 resized (821), 1 moved, 356 nets rerouted |  | | sign-off frozen and goals |
-| register map | A0 and B0: `INFO` 0xA006; B1: `INFO` 0xB106 and `OPEN[o]` at 0x01 to 0x0A | `INFO` 0xA006 | same RTL | `INFO` 0xB106, `OPEN[0]` to `OPEN[9]` | 0xA006 | 0xA006 | bench (B1: the patched bench) |
-| spare cells | B1: every point of the rows within 15 um of a group, under 1% of cell area | | | 60 groups of 11 cells, 68.2 um2 (0.63%), every point within 14.675 um | | | `make b1-spare-cells` |
+| target | specification | A0 | B0 | B1 | B2 | 1 GHz grade | compact derivative | source |
+|---|---|---|---|---|---|---|---|---|
+| core clock, setup at SS | 850 MHz (1,176.5 ps) in A0, B0, B1 and B2, 1 GHz (1,000 ps) in the grade; 35 ps uncertainty, 5% OCV | +198.1 ps (`func`), +328.7 ps (`shift`) | +198.0 ps (`func`), +328.7 ps (`shift`) | +191.3 ps (`func`), +280.9 ps (`shift`) | +191.2 ps (`func`), +280.5 ps (`shift`) | +76.3 ps (`func`), +169.4 ps (`shift`) | +200.5 ps (`func`), +320.7 ps (`shift`) | sign-off slack, both modes, SS/TT/FF |
+| hold at SS, TT and FF | 5 ps uncertainty in A0, 10 ps in B0, B1, B2, the grade and the compact | +20.8, +14.3, +8.0 ps | +18.7, +10.4, +4.7 ps | +18.8, +10.2, +4.7 ps | +18.7, +10.4, +4.7 ps | +22.7, +13.3, +5.2 ps | +26.1, +14.8, +7.2 ps | sign-off slack |
+| max transition | 100 ps on clocks; on data 150 ps in A0, 100 ps in B0, B1, B2, the grade and the compact | met, worst data pin 111.0 ps at SS | met, worst data pin 93.9 ps at SS | met, worst data pin 93.9 ps at SS | met, worst data pin 93.9 ps at SS | met, worst pin 84.1 ps at SS (a clock pin) | met, worst data pin 91.4 ps at SS | sign-off electrical |
+| port budgets | 530 ps in, 470 ps out; register port 4 ns | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | sign-off sdc, slack |
+| clock tree | 60 ps clock-pin slew at TT; port registers near the mean arrival | 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps; 222 ps mean arrival at SS | same tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | B0's tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | B1's tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | 47.5 ps slew; port skew 7.0 ps; register skew 18.3 ps; 220 ps mean arrival at SS | 49.1 ps slew; port skew 5.1 ps; 214.5 ps mean arrival at SS | sign-off clocks |
+| clock insertion | under 300 ps | `clk_core` 158 to 212 ps | same tree | B0's tree, `clk_core` 159 to 212 ps | B1's tree, `clk_core` 159 to 212 ps | `clk_core` 156 to 210 ps | `clk_core` 159 to 212 ps | `make measure` |
+| SLVT share | at most 28% of cells | 1.54% | 1.55% | 1.54% | 1.54% | 2.85% | 1.57% | `make measure` |
+| outline | 24,600 to 25,000 um2; 3:2 at 46% starting utilization in A0, A0's outline in the grade; 19,450 to 19,850 um2, 3:2, in the compact | 24,810.5 um2; core 189.54 x 126.36 um; 46.12% at the floorplan, 55.13% final | frozen | frozen | frozen | A0's; 46.49% at the floorplan, 57.89% final | 19,785.1 um2 (window 19,450 to 19,850); core 168.912 x 112.590 um; 58.09% at the floorplan, 71.11% final | sign-off goals, `make measure`, `make outline-check-1ghz` |
+| pins | ports 0-4 west, 5-9 east in port order; register port, clocks and scan south; A0's in the grade | met | frozen | frozen | frozen | equal to A0's | A0's edges, order and layers, bands of 23.058 um | `make layout-check`, sign-off frozen, `make outline-check-1ghz` |
+| routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | 55.94% of M7 free, reserved tracks open in the abstract | 55.91% free, open | 55.87% free, open | 55.87% free, open; new wires on M2 to M4, M5 at two port pins | 55.54% free, open | 53.33% free, open | sign-off routing, `make measure`, `make m7-check-a0`/`-b0`/`-1ghz` |
+| static IR drop | 3% a rail (18.9 mV); 2.5 mW per SRAM, 2.95 mW in the grade; the compact at four bump registrations | 2.07% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.36% (14.9 mV), estimate | 2.40% (15.1 mV) at A0's registration; 1.75%, 2.37%, 1.76% at the other three; estimate | sign-off ir |
+| DRC, LVS | no class beyond a stock block's | met | met | met | met | met | met | sign-off drc, lvs |
+| throughput | 544 Gb/s; 640 Gb/s in the grade | 544.0 Gb/s | same RTL | 544 Gb/s | 544 Gb/s | 640 Gb/s (ten cells a cycle at 1 GHz) | 544 Gb/s | bench, `+test=workload`; sign-off goals |
+| idle latency | at most 8 cycles | 6 cycles | same RTL | 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench, `+test=latency` |
+| cells | 63,529 planned at 6 groups (`doc/plan.rst`, Sizing) | 63,529 synthesized, 74,420 placed | 74,480 placed | 63,743 synthesized from B1's RTL, 75,298 placed | 63,168 synthesized from B2's RTL (sign-off's count), 75,298 placed | 64,426 synthesized, 81,660 placed | A0's netlist (63,529), 78,571 placed | sign-off size, placement |
+| power |  | 66.3 mW on the workload, 45.7 mW of it in the SRAMs (estimate) | 66.3 mW (estimate) | 66.3 mW (estimate) | 66.3 mW (estimate) | 75.9 mW at 1 GHz, 51.5 mW in the SRAMs (estimate) | 66.3 mW, 45.6 mW in the SRAMs (estimate) | sign-off power |
+| hold buffers | under 8% of cell area | 3,950 cells, 3.16% | 3,962 cells, 3.17% | 3,962 cells, 3.15% | 3,962 cells, 3.15% | 6,499 cells, 4.82% | 4,367 cells, 3.52% | `make measure`, `make eco-measure` |
+| ECO size | B0 and B1: at most 2,000 added or resized, 500 moved; B2: none, in metal alone from spare cells |  | 60 added and 27 resized (87), 17 moved, 172 nets rerouted | 820 added (116 patch, 660 spare) and 1 resized (821), 1 moved, 356 nets rerouted | no cell added, removed, resized or moved; 39 spare cells connected, 85 nets rerouted, masks V1 to M5 changed |  |  | sign-off frozen and goals |
+| register map | A0 and B0: `INFO` 0xA006; B1: `INFO` 0xB106 and `OPEN[o]` at 0x01 to 0x0A; B2: `INFO` 0xB206 and `OPEN[o]` bit `G` | `INFO` 0xA006 | same RTL | `INFO` 0xB106, `OPEN[0]` to `OPEN[9]` | `INFO` 0xB206, bit 6 of `OPEN[o]` for a full receiver | 0xA006 | 0xA006 | bench (B1 and B2: the patched benches) |
+| spare cells | B1: every point of the rows within 15 um of a group, under 1% of cell area; B2: what is left, by type |  |  | 60 groups of 11 cells, 68.2 um2 (0.63%), every point within 14.675 um | 39 of 660 used; farthest point from an unused cell of a type 14.6 (NOR2) to 35.6 um (BUFx2) |  |  | `make b1-spare-cells`, `make b2-spare-cells` |
 
 ![Routed layout of the 1 GHz grade](doc/images/aldhibah_rtr_1ghz.png)
 
@@ -94,6 +107,14 @@ B1's routed layout (`make b1-eco b1-picture`) with the patch's cells in red,
 from the flag inverters beside the allocator's registers at the middle down to
 the register port's read-data registers at the south centre, and the 60 spare
 groups in cyan on their grid, moved off the SRAMs.
+
+![Routed layout of revision B2](doc/images/aldhibah_rtr_b2.png)
+
+B2's routed layout (`make b2-eco b2-picture`) with the 39 spare cells that it
+uses in red, flight lines from each of their outputs to their loads in
+yellow, running from the in-flight registers in the allocator through the
+groups beside B1's decode to the read-data register at the south centre, and
+the 46 groups that it leaves whole in cyan.
 
 ![Routed layout of the compact derivative](doc/images/aldhibah_rtr_compact.png)
 
@@ -121,6 +142,13 @@ pin table, and its placement and floorplan check in CI. Revision B1 (the
 bench and model, with its plan, specification and review, the ECO on B0's
 database with 60 spare groups and their map, its recorded sign-off and run
 record, its views, M7 check and port timing, and its function checks in CI.
+Revision B2 (bit `G` of `OPEN`, `INFO` 0xB206) as a second patch applied after
+B1's, with its plan, register map and review, the change in metal alone from
+B1's spare cells with its budgets, the changed masks and the spares left, its
+recorded sign-off and run record, its views, M7 check and port timing, and
+its function checks, model tests at 6, 8 and 12 groups, elaboration at 8 and
+12 groups and the failing cases of the mask-layer and spare-cell scripts in
+CI. Open: release 1.4's run, started on `a7103ac`, has not ended.
 The RTL is frozen at commit `90cc008` (`doc/plan.rst`, RTL freeze); B1's
 changes stand in `eco/b1.patch`.
 
@@ -161,7 +189,19 @@ Weaknesses that stay listed (none of them a failing check):
   24 more groups.
 - B1's RTL part for more than 8 groups (`OPEN` bits 8 and up) is not built at
   6 groups, so no test reaches it; its 49 mutants leave the verilated model
-  unchanged and are listed apart by `make b1-patch-mutants`.
+  unchanged and are listed apart by `make b1-patch-mutants`. B2's upper read
+  registers (from 8 groups on) are reached only by the elaboration at 8 and
+  12 groups and by the model's tests; 11 of B2's patch mutants leave the
+  verilated model unchanged.
+- In B2 the in-flight registers of outputs 7 and 8 take spare inverters 19.5
+  and 16.1 um away, above the 15 um that the spare grid gives a group, since
+  their nearest group serves four registers with two inverters; their QN nets
+  read 80.9 and 65.0 ps. The AND5x1 select that drives only its repair buffer
+  routed 25.7 um against the 25 um budget (59.0 ps).
+- B2's bench accepts the flags of any `clk_core` edge between C0 and C2 of a
+  read, as the specification places the access edge, so a design that
+  delayed the group bits and bit `G` together by the same number of edges
+  would pass it, as it would pass B1's.
 
 ## Building and testing
 
@@ -178,8 +218,12 @@ placement and the floorplan check with the die window, and that check on A0's
 floorplan, which must fail. For revision B1 it applies the patch to copies in
 `build/b1`, runs the sign-off command's function checks on them, the patched
 model's tests, the mutants of every patched RTL line (about 15 minutes), and
-the spare-cell check on its test grid with its failing cases. It prints one
-line with the count of passed and failed steps.
+the spare-cell check on its test grid with its failing cases. For revision
+B2 it applies both patches to copies in `build/b2`, runs the function checks,
+the patched model's tests at 6, 8 and 12 groups, the elaboration of the
+patched RTL at 8 and 12 groups, the mutants of B2's patched RTL lines (about
+18 minutes), and the mask-layer comparison's cases. It prints one line with
+the count of passed and failed steps.
 
 | command | what it does |
 |---|---|
@@ -191,16 +235,20 @@ line with the count of passed and failed steps.
 | `make b1-check-function`, `make b1-model-test`, `make b1-patch-mutants` | B1's function checks, the patched model's tests, and the mutants of the patched RTL lines (`make b1-patch-mutants-broken` must fail) |
 | `make b1-spare-cells`, `make spare-cells-cases` | the spare groups' map (`doc/spare_cells.rst`) and their largest distance from any point of the rows, and the check's failing cases |
 | `make b1-measure`, `make b1-supply-check`, `make b1-path-report`, `make b1-picture` | B1's layout measures, its supply wiring against B0's, its worst paths, and its picture with the patch and spare groups marked |
+| `make b2-eco` | revision B2: the patched copies, B2's synthesis and the ECO's stages (`b2-map`, `b2-route`, `b2-final`) on a copy of B1's final database, to B2's GDS |
+| `make b2-check-function`, `make b2-model-test`, `make b2-elaborate`, `make b2-patch-mutants` | B2's function checks, the patched model's tests, the elaboration at 8 and 12 groups, and the mutants of B2's patched RTL lines |
+| `make b2-spare-cells`, `make b2-mask-layers`, `make mask-layers-cases` | the spare map after B2 (`doc/spare_cells_b2.rst`) with what is left of each type, the mask layers that differ between B1's and B2's GDS, and that comparison's failing cases |
+| `make b2-measure`, `make b2-supply-check`, `make b2-path-report`, `make b2-picture` | B2's layout measures, its supply wiring against B1's, its worst paths and each new net's length and slew, and its picture with the used spares marked |
 | `make 1ghz-TARGET` | TARGET (`synth`, `place`, `final`, `layout-check`, `checks`, `measure`, ...) for the 1 GHz grade, in `build/1ghz/` |
 | `make compact-TARGET` | TARGET (`place`, `final`, `layout-check`, `checks`, `measure`, `drop-floorplan`, `side-rows`, `routing-demand`, `congestion-map`, `clock-review`, ...) for the compact derivative, in `build/compact/`, from A0's netlist |
 | `make compact-registrations` | the compact's four sign-off configurations with the feed points of each bump registration, from its routed DEF |
 | `make signoff-compact-x25y0`, `-x0y25`, `-x25y25` | the compact's drop at the other three registrations (`signoff run ... --only ir`) |
-| `make signoff` | A0, B0, B1, the grade and the compact derivative from synthesis to GDS, the five whole sign-off runs, the compact's three drop runs and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | A0, B0, B1, B2, the grade and the compact derivative from synthesis to GDS, the six whole sign-off runs, the compact's three drop runs and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
 | `make sdc`, `make sdc-check` | each configuration's SDCs from `constraints/templates/` and `constraints/grades.toml`, and the check that the committed ones match |
 | `make outline-check-1ghz` | the grade keeps A0's die, rows, pins, SRAMs, blockages and supply wiring (`make outline-check-broken` must fail) |
-| `make views-a0`, `make views-b0`, `make views-b1`, `make views-1ghz`, `make views-compact` | hand-off views of a configuration under `build/views/`, timing models of `func` and `shift` at each corner (`make views-compare-broken` must fail) |
-| `make m7-check-a0`, `-b0`, `-b1`, `-1ghz`, `-compact` | the abstract leaves every reserved M7 track open (`make m7-check-broken` must fail) |
-| `make port-timing-a0`, `-b0`, `-b1`, `-1ghz`, `-compact`, `make doc-port-timing` | clock-to-pin and pin-to-register times of the cell and credit ports at each corner, and `doc/port_timing.rst` (`make doc-port-timing-broken` must fail) |
+| `make views-a0`, `make views-b0`, `make views-b1`, `make views-b2`, `make views-1ghz`, `make views-compact` | hand-off views of a configuration under `build/views/`, timing models of `func` and `shift` at each corner (`make views-compare-broken` must fail) |
+| `make m7-check-a0`, `-b0`, `-b1`, `-b2`, `-1ghz`, `-compact` | the abstract leaves every reserved M7 track open (`make m7-check-broken` must fail) |
+| `make port-timing-a0`, `-b0`, `-b1`, `-b2`, `-1ghz`, `-compact`, `make doc-port-timing` | clock-to-pin and pin-to-register times of the cell and credit ports at each corner, and `doc/port_timing.rst` (`make doc-port-timing-broken` must fail) |
 | `make sram-straps` | each SRAM's supply current in a sign-off run's drop analysis against the straps' sizing (`make sram-straps-broken` must fail) |
 | `make supply-check` | B0 keeps A0's supply wiring (`make supply-check-broken` must fail) |
 | `make eco-measure` | the layout measures of B0, hold-buffer share included |
@@ -224,9 +272,9 @@ every generated file and is never committed.
 | `model/` | the Python reference model and its tests, and the Murphi models in `model/murphi/` |
 | `tests/` | test inputs written by the project (`tests/cases/`) and netlist benches (`tests/netlist/`) |
 | `constraints/` | SDC of the modes `func` and `shift` for A0 and B0, for the grade in `constraints/1ghz/` and for the compact derivative in `constraints/compact/`, generated from `templates/` and `grades.toml` |
-| `designs/` | the design descriptions of B1, the grade and the compact derivative for the sign-off command (A0's is `design.json`) |
+| `designs/` | the design descriptions of B1, B2, the grade and the compact derivative for the sign-off command (A0's is `design.json`) |
 | `flow/` | layout configuration and hooks: floorplan, pins, SRAMs, power grid, M7 reservation, scan, clock tree, routing |
-| `eco/` | revision B0's ECO script and constraints, and revision B1's patch (`b1.patch`), the change in gates and the ECO's stages |
+| `eco/` | revision B0's ECO script and constraints, revision B1's patch (`b1.patch`), the change in gates and the ECO's stages, and revision B2's patch (`b2.patch`) and the stages of its change in metal alone |
 | `scripts/` | the project's own checks and reports |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations, locked limits and open items; the compact's common part and its other registrations in `signoff/compact/` |
