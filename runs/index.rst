@@ -192,6 +192,20 @@ Area is standard-cell area without the SRAMs (2,341 um2 for the ten).
      - 0 (deck)
      - 10,826
      - ``r15_b2_eco.rst``
+   * - 16
+     - ``a7103ac``
+     - release 1.4: ``make signoff`` with ``--release`` on a fresh clone, A0,
+       B0, B1, B2, the grade and the compact SIGNOFF PASS, the compact's three
+       drop runs passed and 47 own steps passed (56 of 56)
+     - +198.1 (A0), +198.0 (B0), +191.3 (B1), +191.2 (B2), +76.3 (grade),
+       +200.5 (compact)
+     - 0
+     - +8.0 (A0), +4.7 (B0), +4.7 (B1), +4.7 (B2), +5.2 (grade), +7.2
+       (compact)
+     - 0
+     - 0 (deck)
+     - 10,740, 10,745, 10,826, 10,826, 11,399 and 11,074
+     - ``r16_release.rst``
 
 ``signoff.csv`` holds the figures that run 06 recorded for A0
 (``aldhibah_rtr``), run 07 for B0 (``aldhibah_rtr_b0``), run 09 for the

@@ -37,41 +37,29 @@ compact-doc-picture` the compact derivative's
 
 ## Targets and results
 
-Revision B2 is signed off by its recorded run: a whole `signoff run
-signoff/aldhibah_rtr_b2.toml --record` on a clean checkout of commit `5328da2`,
-built there from scratch with A0's, B0's and B1's DEFs byte-identical to
-release 1.3's, gave SIGNOFF PASS (29 checks, 27 minutes at 8 threads, frozen
-10 of 10 with base layers kept and nothing excepted, goals 8 of 8 with no
-cell added, removed, resized or moved; `runs/r15_b2_eco.rst`). Release 1.4,
-which adds B2 to `make signoff` (six whole runs, the compact's three drop runs
-and 47 own steps), was started with `--release` on a fresh clone of `a7103ac`
-and has no result yet; until it ends, the release in force is 1.3.
-
-This is release 1.3 of revisions A0, B0 and B1, of the 1 GHz grade and of the
-compact derivative. One run of `make signoff SIGNOFF_FLAGS=--release` on a
-fresh clone of commit `e2fac0f` rebuilt all five from the RTL to GDS, both
-ECOs included, in 10 minutes, passed the project's 36 own check steps, and
-ended with A0 (29 checks, record 18 of 18), B0 (30 checks, record 19 of 19,
-frozen 10 of 10), the grade (29 checks, record 19 of 19) and the compact
-derivative (29 checks, record 18 of 18) in SIGNOFF PASS under the release
-bars, and with each of the compact's three drop runs at its other bump
-registrations printing its verdict, `ir` passed with run 11's figures
-(`runs/r14_release.rst`, 118 minutes). B1's whole run in that release run was
-killed for lack of memory 13 minutes in, when B0's, the compact's and B1's
-runs had started within two minutes of each other (7.1 GB left free); it was
-run again with `--release` on the same build in the same clone once B0's run
-had ended, and gave SIGNOFF PASS (30 checks, record 19 of 19, frozen 10 of 10,
-goals 6 of 6). The release target now starts B1's run only while at most one
-other run is going (`6253755`); no whole release run has used that change yet.
-The five final DEFs are byte-identical to those of the recorded runs: A0's and
-B0's to releases 1.0 to 1.2, the grade's to its run at `63c0bbf`
-(`runs/r09_1ghz_grade.rst`), the compact's to its run at `1bdc766`
-(`runs/r11_compact.rst`) and B1's to its run at `9a960d6`
-(`runs/r13_b1_eco.rst`, SIGNOFF PASS with `--record`, 29 checks). The figures
-below are those of the recorded runs (`runs/r06_recorded_signoff_head.rst`,
-`runs/r07_b0_eco.rst` and the three above), which the release run's record
-checks found within 2%; `runs/signoff.csv` holds them. No item stands in a
-pending list.
+This is release 1.4 of revisions A0, B0, B1 and B2, of the 1 GHz grade and
+of the compact derivative. One run of `make signoff SIGNOFF_FLAGS=--release`
+on a fresh clone of commit `a7103ac` rebuilt all six from the RTL to GDS, the
+three ECOs included, in 12 minutes, passed the project's 47 own check steps,
+and ended with A0 (29 checks, record 18 of 18), B0 (30 checks, record 19 of
+19, frozen 10 of 10), B1 (30 checks, record 19 of 19, frozen 10 of 10), B2
+(30 checks, record 18 of 18, frozen 10 of 10, goals 8 of 8), the grade (29
+checks, record 19 of 19) and the compact derivative (29 checks, record 18 of
+18) in SIGNOFF PASS under the release bars, and with each of the compact's
+three drop runs at its other bump registrations printing its verdict, `ir`
+passed with run 11's figures (`runs/r16_release.rst`, 151 minutes, 56 of 56
+steps). B1's and B2's whole runs passed within the release run itself, on the
+schedule that lets each start only beside at most one other run; no more than
+two whole runs ran at once. The six final DEFs are byte-identical to those of
+the recorded runs: A0's and B0's to releases 1.0 to 1.3, the grade's to its
+run at `63c0bbf` (`runs/r09_1ghz_grade.rst`), the compact's to its run at
+`1bdc766` (`runs/r11_compact.rst`), B1's to its run at `9a960d6`
+(`runs/r13_b1_eco.rst`) and B2's to its run at `5328da2`
+(`runs/r15_b2_eco.rst`, SIGNOFF PASS with `--record`, 29 checks, no cell
+added, removed, resized or moved). The figures below are those of the
+recorded runs (`runs/r06_recorded_signoff_head.rst`, `runs/r07_b0_eco.rst`
+and the four above), which the release run's record checks found within 2%;
+`runs/signoff.csv` holds them. No item stands in a pending list.
 
 | target | specification | A0 | B0 | B1 | B2 | 1 GHz grade | compact derivative | source |
 |---|---|---|---|---|---|---|---|---|
@@ -133,8 +121,8 @@ A0 signed off at the head with its worst paths and clock review on record,
 the B0 ECO and its sign-off, the 1 GHz grade on A0's outline with its
 recorded sign-off and run record, the hand-off views of all three with timing
 models of `func` and `shift` at each corner and the abstract's M7 check, the
-port timing of the cell and credit ports, the integration notes with the
-corrected link budget, and release 1.3 of all five. The compact derivative
+port timing of the cell and credit ports, and the integration notes with the
+corrected link budget. The compact derivative
 on a 3:2 outline a fifth smaller, with its plan and review, its recorded
 sign-off, its drop at all four bump registrations, its views, port timing and
 pin table, and its placement and floorplan check in CI. Revision B1 (the
@@ -148,7 +136,7 @@ B1's spare cells with its budgets, the changed masks and the spares left, its
 recorded sign-off and run record, its views, M7 check and port timing, and
 its function checks, model tests at 6, 8 and 12 groups, elaboration at 8 and
 12 groups and the failing cases of the mask-layer and spare-cell scripts in
-CI. Open: release 1.4's run, started on `a7103ac`, has not ended.
+CI, and release 1.4 of all six.
 The RTL is frozen at commit `90cc008` (`doc/plan.rst`, RTL freeze); B1's
 changes stand in `eco/b1.patch`.
 
@@ -172,10 +160,9 @@ Weaknesses that stay listed (none of them a failing check):
   (`runs/r09_1ghz_grade.rst`); it was not routed or signed off.
 - The port timing is measured with ideal edges at the ports, as the timing
   models are written; the level above adds its own drivers.
-- Release 1.3's run lost B1's whole sign-off to the memory limit, and B1's
-  run with `--release` was made again on the same build after it; the release
-  target's fixed schedule (B1 only beside at most one other run, runs started
-  in order) has not yet been through a whole release run.
+- The release schedule keeps at most two whole runs at once by rule, from
+  release 1.3's memory failure; release 1.4's run did not sample memory, so
+  the headroom that two runs leave is not measured.
 - The compact derivative's bump registrations are analysed at offsets of
   exactly 0 and 25 um; with the planned array step a tile sees them within
   0.2 um, which was not analysed. The drop analysis at the floorplan that
