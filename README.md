@@ -138,7 +138,7 @@ its function checks, model tests at 6, 8 and 12 groups, elaboration at 8 and
 12 groups and the failing cases of the mask-layer and spare-cell scripts in
 CI, and release 1.4 of all six.
 The RTL is frozen at commit `90cc008` (`doc/plan.rst`, RTL freeze); B1's
-changes stand in `eco/b1.patch`.
+changes stand in `eco/b1.patch` and B2's in `eco/b2.patch`.
 
 Weaknesses that stay listed (none of them a failing check):
 - The equivalence job takes an unknown of the RTL as don't-care, because
