@@ -882,7 +882,8 @@ The changed nets are routed on M2 to M4 (``B2_TOP_LAYER``), the lowest range
 that takes them. The global router is given that range, and each opened net
 gets it as its own routing range and is routed first, so that it keeps to its
 guides' layers. Without the net's own range the router took 38 of the 78 nets
-onto M5 to M7, some of them 12 um up M7, which the level above reserves.
+onto M5 to M7, one of them 12 um along M7, where the level above runs its
+buses.
 ``INFO``'s port pins stand on M5, so bits 8 and 9 reach it at their pins.
 Run record 15 has each net's routed length and extracted slew against its
 budget.
