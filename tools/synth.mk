@@ -3,13 +3,14 @@ FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # LVT first, since the first library sets the units and gives the registers, then SLVT and the SRAM
+SYNTH_MACRO_LIB ?= $(ASAP7_LIB)/fakeregfile_64x64.lib
 SYNTH_LIBS := $(foreach vt,LVT SLVT, \
     $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
     $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
     $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
-    $(ASAP7_LIB)/fakeregfile_64x64.lib
+    $(SYNTH_MACRO_LIB)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_DIR ?= $(BUILD)/synth
