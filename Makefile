@@ -295,6 +295,63 @@ b1-picture:
 	convert $(B1_PICTURE) -resize 640x -colors 96 PNG8:doc/images/$(TOP)_b1.png
 	@echo "picture: $(B1_PICTURE)"
 
+# the deep-buffer derivative: 128 entries at each input, a receiver space and limits for each output. Its
+# changes are one patch (eco/deep.patch), applied after B1's and B2's to copies in build/deep, where its
+# vectors, its SRAM's model and its own layout live
+.PHONY: deep-sources deep-synth deep-check-function deep-model-test deep-elaborate deep-patch-mutants
+DEEP_DIR := $(BUILD)/deep
+DEEP_DESIGN := designs/$(TOP)_deep.json
+CONFIG_DEEP := signoff/$(TOP)_deep.toml
+DEEP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DEEP_DESIGN)"))["files"]))')
+DEEP_SYNTH_DIR := $(DEEP_DIR)/synth
+DEEP_SRAM := fakeregfile_128x64
+DEEP_SOURCE_INPUTS := eco/deep.patch $(B2_SOURCE_INPUTS)
+deep-sources: $(DEEP_DIR)/sources.stamp
+
+$(DEEP_DIR)/sources.stamp: $(DEEP_SOURCE_INPUTS)
+	rm -rf $(DEEP_DIR)/rtl $(DEEP_DIR)/tb $(DEEP_DIR)/model $(DEEP_DIR)/tests $@
+	mkdir -p $(DEEP_DIR)/tests/cases
+	cp -r rtl tb model $(DEEP_DIR)/
+	rm -rf $(DEEP_DIR)/model/__pycache__ $(DEEP_DIR)/model/.pytest_cache
+	cp tests/cases/gen_vectors.py $(DEEP_DIR)/tests/cases/
+	patch -p1 -s -d $(DEEP_DIR) --no-backup-if-mismatch < eco/b1.patch
+	patch -p1 -s -d $(DEEP_DIR) --no-backup-if-mismatch < eco/b2.patch
+	patch -p1 -s -d $(DEEP_DIR) --no-backup-if-mismatch < eco/deep.patch
+	python3 $(DEEP_DIR)/tests/cases/gen_vectors.py
+	touch $@
+
+# synthesized with A0's settings for 850 MHz, with the larger SRAM's view
+deep-synth: deep-sources
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(DEEP_SYNTH_DIR) RTL_FILES="$(DEEP_RTL_FILES)" \
+	    SYNTH_MACRO_LIB=$(ASAP7_LIB)/$(DEEP_SRAM).lib
+
+deep-check-function: deep-sources
+	signoff run $(CONFIG_DEEP) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/deep-function
+
+deep-model-test: deep-sources
+	cd $(DEEP_DIR) && python3 -m pytest model -q -p no:cacheprovider
+
+deep-patch-mutants: deep-sources
+	python3 scripts/patch_mutants.py eco/deep.patch --tree $(DEEP_DIR) --design $(DEEP_DESIGN) --signoff $(CONFIG_DEEP) \
+	    --work $(DEEP_DIR)/mutants --jobs 4
+
+# the derivative's RTL elaborated at its 128 entries, with the clock gate's model of the patch-line mutant check;
+# every lint warning fails but the two that the released RTL gives, waived by file and signal: blocking
+# assignments in the SRAM model and the unused scan input
+DEEP_ELABORATE_DIR := $(DEEP_DIR)/elaborate
+deep-elaborate: deep-sources
+	mkdir -p $(DEEP_ELABORATE_DIR)
+	python3 -c 'import sys; sys.path.insert(0, "scripts"); import patch_mutants; \
+	    print(patch_mutants.CELL_MODELS["ICGx1_ASAP7_75t_L"], end="")' > $(DEEP_ELABORATE_DIR)/ICGx1_ASAP7_75t_L.sv
+	printf '%s\n' '`verilator_config' \
+	    'lint_off -rule BLKSEQ -file "*/$(DEEP_SRAM).sv"' \
+	    'lint_off -rule UNUSEDSIGNAL -file "*/aldhibah_rtr.sv" -match "*scan_in*"' > $(DEEP_ELABORATE_DIR)/waivers.vlt
+	verilator --lint-only -Wall --top-module $(TOP) $(DEEP_ELABORATE_DIR)/waivers.vlt \
+	    $(DEEP_ELABORATE_DIR)/ICGx1_ASAP7_75t_L.sv $(DEEP_DIR)/tb/models/$(DEEP_SRAM).sv $(DEEP_RTL_FILES) \
+	    > $(DEEP_ELABORATE_DIR)/lint.log 2>&1 || { cat $(DEEP_ELABORATE_DIR)/lint.log; \
+	    echo "deep-elaborate: FAILED"; exit 1; }
+	@echo "deep-elaborate: 128 entries, no error or warning"
+
 # the compact derivative: A0's netlist (build/synth) laid out again on a smaller outline in build/compact.
 # make compact-TARGET runs TARGET with the derivative's constraints, folders and flow settings
 # (flow/grade_compact.mk, which alone gives its outline)

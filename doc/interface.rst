@@ -727,6 +727,178 @@ crossed by the upper read registers as the lower byte is, so a read returns
 all of ``OPEN[o]`` from one access edge. ``INFO``'s bits 7 to 0, the
 register-port timing, the resets and the errors are as in A0, B0 and B1.
 
+Deep-buffer derivative registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deep-buffer derivative (``aldhibah_rtr_deep``) holds 128 cells at each
+input, lets each output's receiver space be set, and gives each output its own
+credit limits, so that one tile can drive a deep receiver over a long link and
+an A0-class receiver at once. Its pins, the register port's timing, the
+errors and every register not named here are as in B2. The derivative is
+built for 6 to 8 groups (6 as released): above 8 its limit addresses would
+meet the next table row, so the RTL does not elaborate there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 14 44
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - ``0x00``
+     - ``INFO``
+     - RO
+     - constant
+     - ``[15:8]`` 0xD0, ``[7:4]`` 0, ``[3:0]`` ``G`` (``0xD006`` at the chosen 6 groups)
+   * - ``0x01 + o``, ``o < 10``
+     - ``OPEN[o]``
+     - RO
+     - 0, then see below
+     - bit ``g`` (``g < G``) is 1 while output ``o`` may be granted a cell of
+       group ``g``; bit ``G`` is 1 while the in-flight count of ``o`` is at or
+       above ``SPACE[o]``; the bits above ``G`` read 0
+   * - ``0x10 + g``, ``g < G``
+     - ``LIMIT[g]``
+     - RW
+     - ``floor(64 / G)``
+     - write: ``[15:0]``, 0 to 128, sets ``LIMIT[o][g]`` of every output;
+       read: ``[7:0]`` ``LIMIT[0][g]``
+   * - ``0x20 + 16i + g``, ``i < 10``, ``g < G``
+     - ``ROUTE[i][g]``
+     - RW
+     - ``(i + g) mod 10``
+     - ``[3:0]`` output of group ``g`` at input ``i``, 0 to 9, judged on ``[15:0]``
+   * - ``0x28 + 16o + g``, ``o < 10``, ``g < G``
+     - ``LIMIT[o][g]``
+     - RW
+     - ``floor(64 / G)``
+     - ``[7:0]`` credit limit of group ``g`` on output ``o``, 0 to 128, judged
+       on ``[15:0]``
+   * - ``0xC0 + i``, ``0xD0 + i``, ``0xE0 + o``
+     - ``DROP_GROUP[i]``, ``DROP_FULL[i]``, ``DROP_CREDIT[o]``
+     - RO, write clears
+     - 0
+     - as in A0; ``DROP_FULL[i]`` counts cells that find all 128 entries taken
+   * - ``0xF0``
+     - ``BAD_WRITE``
+     - RO, write clears
+     - 0
+     - ``[7:0]`` ignored ``ROUTE``, ``LIMIT`` and ``SPACE`` writes
+   * - ``0xF1 + o``, ``o < 10``
+     - ``SPACE[o]``
+     - RW
+     - 64
+     - ``[7:0]`` buffer entries of output ``o``'s receiver, 0 to 128, judged
+       on ``[15:0]``
+
+**Writes.** A write to ``SPACE[o]``, ``LIMIT[o][g]`` or ``LIMIT[g]`` is taken
+when ``csr_wdata[15:0]``, read as one unsigned number, is 128 or less. A write
+to ``ROUTE[i][g]`` is taken when ``csr_wdata[15:0]`` is 9 or less. Any other
+such write is ignored, leaves the register as it was, and raises ``BAD_WRITE``
+by one (saturating at 255). So 129, 0x0100, 0x0180 and 0xFFFF are all
+ignored and counted, and so is a table write of 0x0010, which A0 would have
+taken as output 0. Every ``csr_wdata`` bit is thus read. A write of any data to
+a counter clears it. Writes to ``INFO``, ``OPEN[o]`` and unused addresses are
+ignored and not counted. For every write ``csr_rdata`` holds the register's
+contents just before the write, as in A0.
+
+**The limits.** A group of input ``i`` queued for output ``o`` is eligible
+only while the outstanding count of ``o`` and that group is below
+``LIMIT[o][g]`` and the in-flight count of ``o`` (its outstanding cells in
+all groups) is below ``SPACE[o]``. A write to ``LIMIT[g]`` at access edge ``k``
+sets ``LIMIT[o][g]`` of all ten outputs at that edge, so that A0's software,
+which writes only ``LIMIT[g]``, still works. A read of ``LIMIT[g]`` returns
+output 0's limit, ``LIMIT[0][g]``, which after such a write is the value
+written to every output; after per-output writes it says nothing of the other
+outputs. A limit of 0 stops its group on its output, and a ``SPACE`` of 0
+stops the output. An output's limits should sum to ``SPACE[o]`` or less, so
+that a congested group holds only its own share of the receiver.
+
+**Pairing.** An output joined by a long link to a deep tile keeps ``SPACE[o]``
+at 128 and its limits at 21 (6 x 21 = 126): a group alone then runs at the full
+link rate over a credit round trip of up to 21 cycles, that is five register
+stages each way on the link. An output to an A0-class tile keeps
+``SPACE[o]`` at 64 and its limits at 10 (the reset values), which carries a
+round trip of up to 10 cycles, the A0-class tiles' own. Both settings can
+stand in one tile at once, on different outputs. A tile's inputs always hold
+128 entries, so its upstream sender's ``SPACE`` and limits for this link may
+describe 128.
+
+**Bit G of OPEN.** Bit ``G`` of ``OPEN[o]`` is registered at the same edge and
+from the same next count as the group flags: it is 1 when the in-flight count
+of ``o`` after edge ``n`` is at or above ``SPACE[o]`` as it stood before edge
+``n``. The group flags need the count below ``SPACE[o]``, so a 1 in bit ``G``
+always comes with 0 in every group bit, and a group bit at 0 with bit ``G`` at
+0 is held by ``LIMIT[o][g]``.
+
+.. list-table:: What a read returns
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - read
+   * - ``SPACE[o]``, ``LIMIT[o][g]``, ``LIMIT[g]`` or ``ROUTE[i][g]`` in
+       mid-traffic
+     - the register's value; traffic never changes it
+   * - ``OPEN[o]`` in mid-traffic
+     - the flags as registered at the edge before the access edge, as in B1
+       and B2, with ``LIMIT[o][g]`` and ``SPACE[o]`` in place of ``LIMIT[g]``
+       and 64
+   * - ``OPEN[o]`` with ``SPACE[o]`` cells in flight on ``o`` (the receiver
+       full)
+     - bit ``G`` 1, every group bit 0; a credit sampled on ``credit_in`` at
+       edge ``n`` is seen from access edge ``n+2`` on
+   * - during the core reset
+     - the read waits until the reset ends
+   * - the first access after a core reset
+     - ``SPACE[o]`` 64 (``0x0040``), ``LIMIT[o][g]`` and ``LIMIT[g]`` 10
+       (``0x000A``), ``ROUTE`` the reset table, counters 0, ``OPEN[o]``
+       ``0x003F`` (flags registered at the first ``clk_core`` edge after the
+       reset, two edges before the earliest access; bit ``G`` 0), ``INFO``
+       ``0xD006``
+   * - the first access after a register-port reset alone
+     - every register as it stands, since that reset does not reach the core
+
+Where a write meets traffic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - a ``SPACE[o]`` or limit write at access edge ``k``
+     - the register holds the new value after edge ``k``; the flags
+       registered at edge ``k+1`` are judged against it, so the first grant
+       that it binds is registered at edge ``k+2``, and an ``OPEN`` read first
+       returns it at access edge ``k+2``. Seen from the ports, every grant
+       registered after ``csr_ack`` rises uses the new value, and grants
+       registered between C0 and that edge may use either
+   * - such a write and a grant of output ``o`` at edge ``k``
+     - the grant was judged on the flags before the write and stands; it
+       counts against the new value from edge ``k+1``
+   * - such a write and a credit sampled on ``credit_in`` at edge ``k``
+     - the credit lowers the count at edge ``k+1``, where the flags are
+       judged against the new value, so both are seen together from access
+       edge ``k+2``
+   * - a ``SPACE[o]`` write below the in-flight count of ``o``
+     - nothing already sent is withdrawn; ``o`` sends nothing, its group bits
+       read 0 and bit ``G`` reads 1 until credits bring the count below the
+       new ``SPACE[o]``. If the receiver is really that small, the cells
+       already in flight beyond it are the writer's fault: lower ``SPACE``
+       only while the output is idle and its credits are home
+   * - a limit write below a group's outstanding count
+     - that group's bit reads 0 on the outputs concerned until enough
+       credits have returned
+
+After a core reset every output is set for an A0-class receiver (``SPACE``
+64, limits 10), so that a tile fresh from reset cannot overflow one; software
+raises ``SPACE`` and the limits of its long-link outputs after every core
+reset, as it writes the tables.
+
+
 Resets
 ------
 

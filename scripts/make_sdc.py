@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write each configuration's func.sdc and shift.sdc from constraints/templates/ and constraints/grades.toml.
 
-The core period, the hold uncertainty and the maximum transition of a configuration stand in one place, its
-entry in grades.toml; every bound that follows from the period (the crossings' and raw resets' maximum delay,
+The core period, the hold uncertainty, the maximum transition and the SRAM's master (fakeregfile_64x64 unless
+named) of a configuration stand in one place, its entry in grades.toml; every bound that follows from the period (the crossings' and raw resets' maximum delay,
 the scan ports' 30% budget) is computed here. --check compares the committed files with what would be
 written and exits 1 on any difference, naming the file.
 """
@@ -25,6 +25,7 @@ def render(template, grade, name):
         "hold_uncertainty": number(grade["hold_uncertainty"]),
         "max_transition": number(grade["max_transition"]),
         "scan_budget": number(round(0.30 * grade["core_period"])),
+        "sram": grade.get("sram", "fakeregfile_64x64"),
     }
     return string.Template(template).substitute(values)
 

@@ -1,0 +1,1 @@
+include = "signoff/deep/common.toml"
