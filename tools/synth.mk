@@ -41,3 +41,18 @@ synth-report: $(SYNTH_NETLIST)
 	python3 scripts/cell_report.py $< --top $(TOP) --liberty $(SYNTH_LIBS) --slvt-limit $(SLVT_LIMIT_PCT)
 
 include tools/eqcheck.mk
+
+# counts by unit: a synthesis of the same RTL with the units kept whole, in its own folder; the flat
+# synthesis above stays the one that is laid out, e.g. make synth-units RTL_FILES=... SYNTH_UNITS_DIR=...
+SYNTH_UNITS := rtr_ingress rtr_alloc rtr_xbar rtr_egress rtr_csr
+SYNTH_UNITS_DIR ?= $(SYNTH_DIR)-units
+.PHONY: synth-units
+synth-units:
+	mkdir -p $(SYNTH_UNITS_DIR)
+	gatesyn tools/synth.tcl top $(TOP) out $(SYNTH_UNITS_DIR) sdc $(SYNTH_SDC) threads $(THREADS) \
+	    libs "$(SYNTH_LIBS)" files "$(RTL_FILES)" parameters "$(SYNTH_PARAMETERS)" keep "$(SYNTH_UNITS)" \
+	    > $(SYNTH_UNITS_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_UNITS_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(SYNTH_UNITS_DIR)/synth.log
+	python3 scripts/cell_report.py $(SYNTH_UNITS_DIR)/$(TOP).v --top $(TOP) --liberty $(SYNTH_LIBS) --by-module \
+	    > $(SYNTH_UNITS_DIR)/cells.txt
+	cat $(SYNTH_UNITS_DIR)/cells.txt

@@ -1,4 +1,4 @@
-set options [dict create parameters {}]
+set options [dict create parameters {} keep {}]
 foreach {key value} $argv {
     dict set options $key $value
 }
@@ -21,6 +21,11 @@ set_dont_use {DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# units kept whole, for counts by unit; none in the builds that are laid out
+if {[dict get $options keep] ne ""} {
+    set_keep_hierarchy [dict get $options keep]
+}
 
 # design
 set parameters {}
