@@ -325,6 +325,12 @@ deep-synth: deep-sources
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(DEEP_SYNTH_DIR) RTL_FILES="$(DEEP_RTL_FILES)" \
 	    SYNTH_MACRO_LIB=$(ASAP7_LIB)/$(DEEP_SRAM).lib
 
+# the same RTL with its units kept whole, for the counts by unit (build/deep/synth-units)
+.PHONY: deep-synth-units
+deep-synth-units: deep-sources
+	$(MAKE) --no-print-directory synth-units SYNTH_DIR=$(DEEP_SYNTH_DIR) RTL_FILES="$(DEEP_RTL_FILES)" \
+	    SYNTH_MACRO_LIB=$(ASAP7_LIB)/$(DEEP_SRAM).lib
+
 deep-check-function: deep-sources
 	signoff run $(CONFIG_DEEP) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/deep-function
 

@@ -1125,3 +1125,107 @@ were the narrow point: one for each rail every 4 groups takes the worst drop
 from 2.53% to 2.02% for about 5 of the 16 free tracks in every second group.
 Every 2 groups would gain another 0.18% for a strap in every group; the
 derivative takes every 4 groups.
+
+
+Deep-buffer derivative
+----------------------
+
+Where the level above retimes a long bus, each register stage on the link
+adds two cycles to the credit round trip, one each way. With five stages each
+way the round trip is 10 + 2 x 5 = 20 cycles, and A0's equal share of 64
+entries over 6 groups (10 credits) then carries one group at half the link's
+rate. The derivative ``aldhibah_rtr_deep`` doubles each input's buffer to 128
+entries, so that the equal share floor(128 / 6) = 21 covers the 20-cycle round
+trip, and it lets each output's receiver space and credit limits be set, so
+that one tile can drive a deep receiver over a long link and an A0-class
+receiver over a short one at the same time. It is synthesized and laid out anew
+from its own netlist at the requirements' targets with B0's margins (35 ps
+setup and 10 ps hold uncertainty, 100 ps transition on clock and data, 5% OCV,
+hold also at FF, hold buffers under 8% of cell area, SLVT at most 28% of the
+cells). A0, B0, B1, B2, the 1 GHz grade and the compact stay as released.
+
+Function
+~~~~~~~~
+
+The derivative keeps B2's function, ports and pins with these changes (the
+register map is in the interface specification, section "Deep-buffer
+derivative registers"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - B2
+     - derivative
+   * - entries at each input
+     - 64
+     - 128
+   * - SRAM
+     - ``fakeregfile_64x64``, 8.36 x 28.0 um
+     - ``fakeregfile_128x64``, 8.36 x 33.6 um, the same pins with a 7-bit
+       address
+   * - free list, next-pointer array
+     - 64 x 6 bits each, in flip-flops
+     - 128 x 7 bits each, in flip-flops, with 128-to-1 read multiplexers
+   * - heads, tails, entry numbers
+     - 6 bits
+     - 7 bits
+   * - occupancy, outstanding and in-flight counts
+     - 7 bits, 0 to 64
+     - 8 bits, 0 to 128
+   * - credit limits
+     - ``LIMIT[g]``, one for every output
+     - ``LIMIT[o][g]``, 60 registers; a write to ``LIMIT[g]`` sets group
+       ``g`` at every output
+   * - receiver space
+     - 64, fixed
+     - ``SPACE[o]``, 0 to 128, reset 64
+   * - range check of ``LIMIT``, ``SPACE`` and ``ROUTE`` writes
+     - ``csr_wdata[6:0]`` or ``[3:0]``
+     - all 16 bits
+   * - ``OPEN[o]`` bit ``G``
+     - 64 cells in flight
+     - in-flight count at or above ``SPACE[o]``
+   * - ``INFO``
+     - 0xB206
+     - 0xD006
+
+Out of reset every ``SPACE[o]`` is 64 and every limit is floor(64 / 6) = 10, so
+a tile fresh from reset cannot overflow an A0-class receiver. Each input
+returns a credit as each cell leaves its queue, as before, so an upstream
+sender may count 128 entries for the link into a derivative tile. The
+derivative is built for 6 to 8 groups, since its per-output limits take the
+upper half of each 16-address table row.
+
+Pairing
+~~~~~~~
+
+A long link joins two derivative tiles. The sender keeps ``SPACE[o]`` of that
+output at 128 and the output's limits at 21 (6 x 21 = 126), which carries one
+group at full rate over a round trip of up to 21 cycles. An output to an
+A0-class tile keeps ``SPACE[o]`` at 64 and its limits at 10, as out of reset,
+which carries a round trip of up to 10 cycles. Both settings stand in one tile
+at once on different outputs, and on either a congested group holds only its
+own share of the receiver.
+
+.. list-table:: Settings of one output by its receiver
+   :header-rows: 1
+
+   * - receiver
+     - ``SPACE[o]``
+     - ``LIMIT[o][g]``
+     - longest round trip at full rate
+   * - derivative tile over a link with up to five register stages each way
+     - 128
+     - 21
+     - 21 cycles
+   * - A0-class tile (A0, B0, B1, B2, the grade, the compact) next to it
+     - 64
+     - 10
+     - 10 cycles
+
+With one set of limits for every output, as in A0, a tile could not serve both
+at once: with limits of 21, three congested groups would hold 63 of an A0-class
+receiver's 64 entries and the other three would share one credit a round trip,
+and with limits of 10 a long-link output would run at half rate.

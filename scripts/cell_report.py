@@ -141,6 +141,29 @@ def print_table(summary, title):
         print("no area in the given Liberty: " + " ".join(summary["cells_without_area"]))
 
 
+def print_modules(modules, top, areas):
+    """Each module below the top: its copies, and the cells and flip-flops of one copy and of all of them."""
+    flat_memo = {}
+    copies = collections.Counter()
+
+    def count(module, times):
+        for cell, number in modules[module].items():
+            if cell in modules:
+                copies[cell] += times * number
+                count(cell, times * number)
+
+    count(top, 1)
+    print(f"{'module':<36}{'copies':>7}{'cells':>9}{'flops':>8}{'cells, all':>12}{'flops, all':>12}")
+    for module in sorted(copies, key=lambda name: -copies[name] * sum(flatten(modules, name, flat_memo).values())):
+        summary = summarize(flatten(modules, module, flat_memo), areas)
+        flops = summary["classes"].get("flops", 0) + summary["classes"].get("scan flops", 0)
+        print(f"{module:<36}{copies[module]:>7}{summary['cells']:>9}{flops:>8}"
+              f"{copies[module] * summary['cells']:>12}{copies[module] * flops:>12}")
+    own = summarize(collections.Counter({cell: number for cell, number in modules[top].items() if cell not in modules}),
+                    areas)
+    print(f"{top + ' (own cells)':<36}{1:>7}{own['cells']:>9}{own['classes'].get('flops', 0):>8}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -148,6 +171,7 @@ def main():
     parser.add_argument("--liberty", nargs="*", default=[], help="Liberty files that give the cell areas")
     parser.add_argument("--json", help="also write the figures to this file")
     parser.add_argument("--slvt-limit", type=float, help="fail if SLVT cells exceed this percentage of the standard cells")
+    parser.add_argument("--by-module", action="store_true", help="also count the cells of each module below the top")
     args = parser.parse_args()
 
     modules = read_netlist(args.netlist)
@@ -163,6 +187,9 @@ def main():
     summary = summarize(flatten(modules, top), read_areas(args.liberty))
     summary["top"] = top
     print_table(summary, f"{top}: {args.netlist}")
+    if args.by_module:
+        print()
+        print_modules(modules, top, read_areas(args.liberty))
 
     if args.json:
         with open(args.json, "w") as target:
