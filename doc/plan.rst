@@ -64,6 +64,59 @@ freeze, SRAMs included, of which 13,977 are flip-flops.
 The reset credit limit is then floor(64 / 6) = 10, which covers the credit
 round trip of 10 cycles.
 
+The deep-buffer derivative's first synthesis with A0's settings for 850 MHz
+gave 105,311 cells, SRAMs included, of which 25,024 are flip-flops, and
+17,600.0 um2 (2,751.9 um2 of it in the SRAMs), against the planning estimate
+of about 100,000 cells and 24,500 flip-flops. That count is the derivative's
+planned size, at 6 groups. The units come from a second synthesis of the same
+RTL with each unit kept whole (``make deep-synth-units``, 106,651 cells in
+all), beside B2's RTL treated the same way:
+
+.. list-table:: Cells and flip-flops by unit, units kept whole
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - B2, cells (flip-flops) each
+     - derivative, cells (flip-flops) each
+     - derivative, all copies
+   * - ``rtr_ingress`` with its SRAM
+     - 10
+     - 3,715 (946)
+     - 7,532 (1,984)
+     - 75,320 (19,840)
+   * - ``rtr_alloc``
+     - 1
+     - 17,306 (2,020)
+     - 18,422 (2,160)
+     - 18,422 (2,160)
+   * - ``rtr_csr``
+     - 1
+     - 4,102 (933)
+     - 6,424 (1,460)
+     - 6,424 (1,460)
+   * - ``rtr_xbar``
+     - 1
+     - 4,977 (820)
+     - 4,958 (820)
+     - 4,958 (820)
+   * - ``rtr_egress``
+     - 10
+     - 150 (74)
+     - 150 (74)
+     - 1,500 (740)
+   * - the top's own cells
+     - 1
+     - 27 (4)
+     - 27 (4)
+     - 27 (4)
+
+Each input's free list and next-pointer array grow from 384 to 896 flip-flops
+each, which with the wider heads, tails and pointers adds 1,038 flip-flops an
+input, and the 128-to-1 read multiplexers about double the ingress's logic.
+The per-output limits and receiver spaces add 527 flip-flops to the register
+port, and the 8-bit counts 140 to the allocator.
+
 
 Units
 -----
