@@ -457,12 +457,27 @@ def line_mutants(text, module, offset, modules):
 
 # build and run
 
+def read_config(path):
+    """A sign-off configuration with its include chain, the including file's tables and lists last."""
+    with open(os.path.join(ROOT, path), "rb") as source:
+        config = tomllib.load(source)
+    included = config.pop("include", None)
+    if included is None:
+        return config
+    merged = read_config(included)
+    for key, value in config.items():
+        if isinstance(value, list) and isinstance(merged.get(key), list):
+            merged[key] = merged[key] + value
+        else:
+            merged[key] = value
+    return merged
+
+
 class Bench:
     def __init__(self, args):
         with open(os.path.join(ROOT, args.design)) as source:
             self.design = json.load(source)
-        with open(os.path.join(ROOT, args.signoff), "rb") as source:
-            self.config = tomllib.load(source)
+        self.config = read_config(args.signoff)
         bench = self.design["bench"]
         self.top = bench["top"]
         self.timescale = bench.get("timescale") or "1ns/1ps"
