@@ -7,7 +7,8 @@ POPPY_SIM := poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS)
 # the kit has RVT models only, so the LVT and SLVT names are wrappers of them, and the kit's files are read in place
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 CELL_WRAPPERS := $(CHECKS_DIR)/cells.v
-SIM_MODELS := $(CELL_WRAPPERS) $(CELL_MODELS) tb/models/fakeregfile_64x64.sv
+SIM_SRAM_MODEL ?= tb/models/fakeregfile_64x64.sv
+SIM_MODELS := $(CELL_WRAPPERS) $(CELL_MODELS) $(SIM_SRAM_MODEL)
 
 # netlists: the final one where routing has written it, else one written from the placed database
 PLACED_NETLIST := $(CHECKS_DIR)/placed.v
@@ -25,7 +26,7 @@ FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
 MEASURE_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
 CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/$(LAYOUT_SRAM).lef
 MEASURE = python3 scripts/measure_layout.py $(1) --lef $(CHECK_LEFS)
 # for example --hold-pattern, where an ECO names its hold buffers otherwise than the router
 MEASURE_OPTIONS ?=

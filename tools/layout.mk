@@ -13,8 +13,10 @@ FLOORPLAN_DEF_OUT := $(FLOW_RESULTS)/2_floorplan.def
 PLACED_PICTURE ?= $(BUILD)/$(TOP)_placed.png
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 FINAL_PICTURE ?= $(BUILD)/$(TOP)_final.png
+# the SRAM's master, whose LEF the pictures and checks read (the deep-buffer derivative's is fakeregfile_128x64)
+LAYOUT_SRAM ?= fakeregfile_64x64
 PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/$(LAYOUT_SRAM).lef
 
 # -o keeps the flow from synthesizing again: it takes the copied netlist as it stands
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -37,7 +39,8 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 
 # the flow does not follow its hooks, so a changed script starts the layout again at its own stage
 FLOORPLAN_SCRIPTS := $(if $(GRADE),flow/grade_$(GRADE).mk) flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/m7_reserve.tcl
-PLACE_SCRIPTS := flow/clock_domains.tcl flow/scan_swap.tcl flow/placement.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+PLACE_SCRIPTS := flow/clock_domains.tcl flow/scan_swap.tcl flow/placement.tcl flow/entry_regions.tcl flow/scan_stitch.tcl \
+    flow/spare_cells.tcl flow/detail_place.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl
 ROUTE_SCRIPTS := $(wildcard flow/route*.tcl)
 FINAL_SCRIPTS := flow/layer_rc.tcl
@@ -122,7 +125,7 @@ layout-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF_OUT) --placed $(PLACED_DEF) \
 	    --config flow/config.mk --chains $(FLOW_RESULTS)/scan_chains.txt $(LAYOUT_CHECK_OPTIONS) \
 	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+	      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/$(LAYOUT_SRAM).lef
 
 # the check must reject a pin on the wrong edge and a routing layer above M7
 layout-check-cases:
