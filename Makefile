@@ -320,16 +320,17 @@ $(DEEP_DIR)/sources.stamp: $(DEEP_SOURCE_INPUTS)
 	python3 $(DEEP_DIR)/tests/cases/gen_vectors.py
 	touch $@
 
-# synthesized with A0's settings for 850 MHz, with the larger SRAM's view
+# synthesized with A0's settings for 850 MHz, with the larger SRAM's view and the derivative's own
+# constraints, whose SRAM derate names that SRAM
 deep-synth: deep-sources
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(DEEP_SYNTH_DIR) RTL_FILES="$(DEEP_RTL_FILES)" \
-	    SYNTH_MACRO_LIB=$(ASAP7_LIB)/$(DEEP_SRAM).lib
+	    SYNTH_MACRO_LIB=$(ASAP7_LIB)/$(DEEP_SRAM).lib SYNTH_SDC=constraints/deep/func.sdc
 
 # the same RTL with its units kept whole, for the counts by unit (build/deep/synth-units)
 .PHONY: deep-synth-units
 deep-synth-units: deep-sources
 	$(MAKE) --no-print-directory synth-units SYNTH_DIR=$(DEEP_SYNTH_DIR) RTL_FILES="$(DEEP_RTL_FILES)" \
-	    SYNTH_MACRO_LIB=$(ASAP7_LIB)/$(DEEP_SRAM).lib
+	    SYNTH_MACRO_LIB=$(ASAP7_LIB)/$(DEEP_SRAM).lib SYNTH_SDC=constraints/deep/func.sdc
 
 deep-check-function: deep-sources
 	signoff run $(CONFIG_DEEP) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/deep-function
@@ -357,6 +358,61 @@ deep-elaborate: deep-sources
 	    > $(DEEP_ELABORATE_DIR)/lint.log 2>&1 || { cat $(DEEP_ELABORATE_DIR)/lint.log; \
 	    echo "deep-elaborate: FAILED"; exit 1; }
 	@echo "deep-elaborate: 128 entries, no error or warning"
+
+# the deep-buffer derivative's layout, from its own netlist (build/deep/synth) in build/deep/flow. make deep-TARGET
+# runs TARGET with the derivative's constraints, SRAM, folders and flow settings (flow/grade_deep.mk, which
+# gives its outline)
+DEEP_RESULTS := $(abspath $(DEEP_DIR)/flow)/results/asap7/$(TOP)/base
+DEEP_LEFS = $(subst /$(LAYOUT_SRAM).lef,/$(DEEP_SRAM).lef,$(CHECK_LEFS))
+# the die's area within 1% of the 39,470.9 um2 that the first synthesis gave
+DEEP_DIE_WINDOW := 39100 39850
+# the logic's power at the floorplan: A0's 20.6 mW with its 3.9 mW clock network replaced by the 6.8 mW of
+# 1.75 times the flip-flops, and its 2.4 mW of leakage scaled by the cell area (1.71 times A0's)
+DEEP_LOGIC_MW := 25.2
+# the spine's width (um) and density (%), which flow/grade_deep.mk sets for the flow
+DEEP_SPINE := 12 50
+DEEP_VARS = GRADE=deep CONFIG=$(CONFIG_DEEP) LAYOUT_SDC=constraints/deep/func.sdc \
+    SYNTH_DIR=$(DEEP_SYNTH_DIR) RTL_FILES="$(DEEP_RTL_FILES)" SYNTH_MACRO_LIB=$(ASAP7_LIB)/$(DEEP_SRAM).lib \
+    SYNTH_SDC=constraints/deep/func.sdc \
+    LAYOUT_NETLIST=$(DEEP_SYNTH_DIR)/$(TOP).v FLOW_WORK=$(abspath $(DEEP_DIR)/flow) CHECKS_DIR=$(DEEP_DIR)/checks \
+    LAYOUT_SRAM=$(DEEP_SRAM) SIM_SRAM_MODEL=$(DEEP_DIR)/tb/models/$(DEEP_SRAM).sv \
+    LAYOUT_CHECK_OPTIONS='--die-window $(DEEP_DIE_WINDOW) --sram $(DEEP_SRAM) --rtl $(DEEP_DIR)/rtl --spine $(DEEP_SPINE)' \
+    SPINE_BLOCKAGE='$(DEEP_SPINE)' \
+    DROP_LOGIC_MW=$(DEEP_LOGIC_MW) \
+    PLACED_PICTURE=$(DEEP_DIR)/$(TOP)_deep_placed.png FINAL_PICTURE=$(DEEP_DIR)/$(TOP)_deep_final.png \
+    DOC_PICTURE=doc/images/$(TOP)_deep.png SCAN_CHAINS=$(DEEP_RESULTS)/scan_chains_cts.txt
+
+deep-%:
+	$(MAKE) --no-print-directory $* $(DEEP_VARS)
+
+# the floorplan check must fail on A0's floorplan, whose die lies outside the derivative's window
+.PHONY: deep-layout-check-broken deep-spare-cells deep-registrations
+deep-layout-check-broken:
+	mkdir -p $(DEEP_DIR)/checks
+	! python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF_OUT) --config flow/config.mk \
+	    --die-window $(DEEP_DIE_WINDOW) --lef $(CHECK_LEFS) > $(DEEP_DIR)/checks/floorplan_broken.txt
+	grep -E '^FAIL die 192.240 x 129.060 um = 24810.5 um2, outside $(word 1,$(DEEP_DIE_WINDOW)).0 to $(word 2,$(DEEP_DIE_WINDOW)).0 um2' \
+	    $(DEEP_DIR)/checks/floorplan_broken.txt
+
+# spare groups of the placement (global placement, before legalization) and of the routed layout, with the
+# map of the routed one
+deep-spare-cells:
+	python3 scripts/spare_cells.py $(DEEP_RESULTS)/3_3_place_gp.def --lef $(DEEP_LEFS)
+	$(if $(wildcard $(DEEP_RESULTS)/6_final.def),python3 scripts/spare_cells.py $(DEEP_RESULTS)/6_final.def --lef $(DEEP_LEFS) \
+	    --map $(DEEP_DIR)/spare_cells.rst)
+
+# the sign-off configurations, one for each registration of the bump grid, with the feed points under the
+# pads read off the routed DEF. The level above steps the tile by 249.92 x 175.04 um (3,905 M7 and 3,124 M9
+# tracks across, 2,188 M8 tracks up): across, 50 um less 0.08 um a column, so the grid keeps its x offset;
+# up, 25.04 um more a row, so alternate rows see it at 0 and 25 um
+DEEP_REGISTRATIONS := 0_0 0_25
+deep-registrations:
+	mkdir -p $(DEEP_DIR)/checks
+	for r in $(DEEP_REGISTRATIONS); do \
+	    $(MAKE) --no-print-directory deep-power-sources REGISTRATION="$${r/_/ }" > $(DEEP_DIR)/checks/sources_$$r.txt || exit 1; \
+	done
+	python3 scripts/write_registrations.py --design $(TOP)_deep --folder signoff/deep --target deep-registrations \
+	    $(foreach r,$(DEEP_REGISTRATIONS),$(DEEP_DIR)/checks/sources_$(r).txt)
 
 # the compact derivative: A0's netlist (build/synth) laid out again on a smaller outline in build/compact.
 # make compact-TARGET runs TARGET with the derivative's constraints, folders and flow settings

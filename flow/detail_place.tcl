@@ -9,3 +9,19 @@ foreach blockage [$block getBlockages] {
   }
 }
 puts "detail place: $removed partial blockages removed"
+
+# the entry regions (ENTRY_REGIONS=1) guided global placement alone; they go here, so that legalization,
+# the clock tree and the repairs can put their cells in them
+set removed {}
+foreach region [$block getRegions] {
+  if {[string match entries_* [$region getName]]} {
+    lappend removed [$region getName]
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+if {[llength $removed] > 0} {
+  puts "detail place: regions [join $removed {, }] removed"
+}

@@ -1,9 +1,10 @@
 # Worst setup path of each class of the tile at one corner, each class found on its own (a path may
 # count in several): the cell and credit ports, the register port, scan, the SRAM read and write paths,
-# the allocation loop, the crossbar, and the crossings between clk_core and clk_csr.
+# the allocation loop, the head advance, the crossbar, and the crossings between clk_core and clk_csr.
 # Sourced by the stage reports; prints "class NAME worst slack S ps  FROM -> TO".
 proc report_path_classes {corner} {
-  set srams [get_cells -filter "ref_name == fakeregfile_64x64" *]
+  set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "fakeregfile_64x64"}]
+  set srams [get_cells -filter "ref_name == $sram_master" *]
   set alloc [get_cells -quiet u_alloc.* -filter "is_sequential == true"]
   set xbar [get_cells -quiet u_xbar.* -filter "is_sequential == true"]
   set classes [list \
@@ -15,6 +16,7 @@ proc report_path_classes {corner} {
     sram_read [list -from $srams] \
     sram_write [list -to $srams] \
     allocator [list -from $alloc -to $alloc] \
+    head_advance [list -to [get_cells -quiet *u_ingress.head* -filter "is_sequential == true"]] \
     crossbar [list -to $xbar] \
     crossing_to_csr [list -from [get_clocks clk_core] -to [get_clocks clk_csr]] \
     crossing_to_core [list -from [get_clocks clk_csr] -to [get_clocks clk_core]] \

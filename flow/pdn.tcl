@@ -47,8 +47,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
 # each SRAM draws about 7.5 mW (12 mA a rail at 0.63 V), the densest load of the tile; four M5
-# straps a rail cross all of its M4 supply stripes, so that none carries more than 3 mA
-define_pdn_grid -name sram -macro -cells {fakeregfile_64x64} -voltage_domains CORE \
+# straps a rail cross all of its M4 supply stripes, so that none carries more than 3 mA.
+# SRAM_MASTER names another SRAM (default fakeregfile_64x64)
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "fakeregfile_64x64"}]
+define_pdn_grid -name sram -macro -cells [list $sram_master] -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) 0"
 add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.688 -pitch 2.0 -offset 0.5 -snap_to_grid
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -95,3 +95,8 @@ dict for {port members} $port_members {
   }
   add_region "port_$port" $box [dict values $members]
 }
+
+# free list and next-pointer array of each input (ENTRY_REGIONS=1): flow/entry_regions.tcl
+if {[info exists ::env(ENTRY_REGIONS)] && $::env(ENTRY_REGIONS)} {
+  source [file join [file dirname [info script]] entry_regions.tcl]
+}

@@ -28,6 +28,7 @@ report_checks -path_delay max -corner slow -group_path_count 2 -fields {slew cap
 set report $::env(REPORTS_DIR)/3_congestion.rpt
 global_route -allow_congestion -congestion_report_file $report
 set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set spine_half [expr {([info exists ::env(SPINE_WIDTH)] ? $::env(SPINE_WIDTH) : 24.0) / 2.0}]
 set spine 0
 set total 0
 set overflow 0
@@ -40,7 +41,7 @@ foreach line [split [read $file] "\n"] {
   if {[regexp {bbox = \( *([0-9.]+), *([0-9.]+) *\) - \( *([0-9.]+), *([0-9.]+)} $line -> x0 y0 x1 y1]} {
     incr total
     incr overflow $excess
-    if {abs(($x0 + $x1) / 2.0 - $middle) <= 12.0} {
+    if {abs(($x0 + $x1) / 2.0 - $middle) <= $spine_half} {
       incr spine
       incr spine_overflow $excess
     }

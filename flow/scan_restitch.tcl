@@ -13,7 +13,8 @@ proc register_leaf {inst} {
 }
 
 # the input pin on the last register's QN net through which the chain reaches its output buffer: the
-# buffer's own input, or that of a buffer that the repairs put in front of it
+# buffer's own input, or that of a buffer that the repairs put in front of it. Where such a buffer also
+# drives logic, the output buffer's own input is returned, so that the logic keeps its register
 proc chain_tail {net buffer_name} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -28,6 +29,11 @@ proc chain_tail {net buffer_name} {
       set output [[$next findITerm Y] getNet]
       set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
       if {[llength $loads] != 1} {
+        foreach load $loads {
+          if {[[$load getInst] getName] eq $buffer_name} {
+            return $load
+          }
+        }
         break
       }
       set next [[lindex $loads 0] getInst]

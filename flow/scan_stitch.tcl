@@ -204,3 +204,8 @@ foreach inst [$block getInsts] {
 dict for {chain entry} $chains {
   puts "scan stitch: chain $chain on [lindex $entry 0], [llength [lindex $entry 1]] registers"
 }
+
+# spare groups (SPARE_GRID="columns rows"): flow/spare_cells.tcl
+if {[info exists ::env(SPARE_GRID)] && $::env(SPARE_GRID) ne ""} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}

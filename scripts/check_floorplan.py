@@ -133,7 +133,7 @@ def sram_port(name):
     return int(match.group(1)) if match else None
 
 
-def check_macros(check, design, sizes, settings):
+def check_macros(check, design, sizes, settings, sram=SRAM):
     print("macros")
     units = design["units"]
     core = core_box(design, sizes)
@@ -143,11 +143,11 @@ def check_macros(check, design, sizes, settings):
     halo_y = round(float(settings.get("MACRO_ROWS_HALO_Y", "0")) * units)
     srams = {}
     for component in design["components"]:
-        if component["master"] != SRAM:
+        if component["master"] != sram:
             continue
         port = sram_port(component["name"])
         check.expect(port is not None, f"SRAM {component['name']} has no port in its name")
-        (width, height), _ = sizes[SRAM]
+        (width, height), _ = sizes[sram]
         x, y = component["location"]
         box = (x, y, x + round(width * units), y + round(height * units))
         srams[port] = {"name": component["name"], "box": box, "orientation": component["orientation"]}
@@ -199,7 +199,7 @@ def check_macros(check, design, sizes, settings):
                      f"no half-density strip in front of the pins of the SRAM of port {port}")
     over = 0
     for component in design["components"]:
-        if component["master"] == SRAM or component["location"] is None:
+        if component["master"] == sram or component["location"] is None:
             continue
         (width, height), _ = sizes[component["master"]]
         x, y = component["location"]
@@ -308,21 +308,27 @@ def check_outline(check, figures, stage):
                f"utilization {figures['utilization_pct']:.2f}% ({figures['utilization_without_taps_pct']:.2f}% without taps)")
 
 
-def check_die_window(check, design, figures, limits_path):
-    """The die's area within the limits' die_area_um2 goal, and the starting utilization that the outline gives."""
+def limits_window(check, limits_path):
+    """The bounds of the limits' die_area_um2 goal, or None."""
     goals = [goal for goal in tomllib.loads(pathlib.Path(limits_path).read_text()).get("goal", [])
              if goal.get("figure") == "die_area_um2"]
     if not check.expect(len(goals) == 1, f"{limits_path} has {len(goals)} die_area_um2 goals, expected one"):
-        return
+        return None
     low, high = goals[0].get("min"), goals[0].get("max")
     if not check.expect(low is not None and high is not None, f"{limits_path}: the die_area_um2 goal lacks a bound"):
-        return
+        return None
+    return low, high
+
+
+def check_die_window(check, design, figures, window, source):
+    """The die's area within the window, and the starting utilization that the outline gives."""
+    low, high = window
     die = design["die"]
     units = design["units"]
     width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
     area = width * height
     check.expect(low <= area <= high, f"die {width:.3f} x {height:.3f} um = {area:.1f} um2, outside {low} to {high} um2")
-    check.note(f"die {width:.3f} x {height:.3f} um = {area:.1f} um2, window {low} to {high} um2 ({limits_path})")
+    check.note(f"die {width:.3f} x {height:.3f} um = {area:.1f} um2, window {low} to {high} um2 ({source})")
     check.note(f"starting utilization {figures['utilization_without_taps_pct']:.2f}% without taps "
                f"({figures['utilization_pct']:.2f}% with taps) of {figures['cells'] + figures['macros']:.1f} um2 "
                f"of cells and SRAMs")
@@ -405,9 +411,13 @@ def main():
                              "reported, not bounded")
     parser.add_argument("--outline-of", metavar="DEF",
                         help="floorplan whose core and die this one keeps; its utilization is then reported, not bounded")
+    parser.add_argument("--die-window", type=float, nargs=2, metavar=("MIN", "MAX"),
+                        help="bounds of the die's area in um2, for an outline fixed from its first synthesis; the "
+                             "starting utilization is then reported, not bounded")
+    parser.add_argument("--sram", default=SRAM, help="master of the SRAMs; default A0's")
     args = parser.parse_args()
-    if args.limits and args.outline_of:
-        parser.error("--limits and --outline-of are two ways of judging the outline: give one")
+    if sum(bool(option) for option in (args.limits, args.outline_of, args.die_window)) > 1:
+        parser.error("--limits, --outline-of and --die-window are three ways of judging the outline: give one")
 
     check = Check()
     sizes = read_lef_sizes(args.lef)
@@ -424,7 +434,11 @@ def main():
         figures = utilization(floorplan, sizes)
         check_outline(check, figures, "floorplan")
         if args.limits:
-            check_die_window(check, floorplan, figures, args.limits)
+            window = limits_window(check, args.limits)
+            if window:
+                check_die_window(check, floorplan, figures, window, args.limits)
+        elif args.die_window:
+            check_die_window(check, floorplan, figures, args.die_window, "--die-window")
         elif args.outline_of:
             reference = utilization(read_def(args.outline_of), sizes)
             for key in ("core_width", "core_height", "core_area"):
@@ -436,11 +450,11 @@ def main():
             check.expect(abs(figures["utilization_without_taps_pct"] - TARGET_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
                          f"floorplan utilization {figures['utilization_without_taps_pct']:.2f}% without taps, "
                          f"expected {TARGET_UTILIZATION_PCT}% within {UTILIZATION_TOLERANCE_PCT}")
-        check_macros(check, floorplan, sizes, settings)
+        check_macros(check, floorplan, sizes, settings, args.sram)
     if args.placed:
         placed = read_def(args.placed)
         check_outline(check, utilization(placed, sizes), "placed")
-        check_macros(check, placed, sizes, settings)
+        check_macros(check, placed, sizes, settings, args.sram)
         check_blockages(check, placed, sizes, *args.spine)
         if args.chains:
             check_chains(check, args.chains, placed, args.rtl)
