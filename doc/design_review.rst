@@ -432,3 +432,53 @@ the placement, routing and sign-off runs of ``runs/``.
      - B2's bench (``vectors``) in its sign-off and in CI
        (``make b2-check-function``), with B1's bench run beside it
        (``make b1-check-function``)
+
+.. list-table:: Review of the deep-buffer derivative's plan
+   :header-rows: 1
+   :widths: 36 9 30 25
+
+   * - case
+     - severity
+     - fix
+     - covering test or run
+   * - One set of group limits cannot serve a deep and an A0-class receiver
+       in one tile. With every ``LIMIT[g]`` at 21, three congested groups
+       hold 63 of an A0-class receiver's 64 entries and the other three
+       share one credit a round trip (5.44 of 54.4 Gb/s); with every limit
+       at 10, a long-link output carries 10 of every 20 cycles.
+     - high
+     - The limits become ``LIMIT[o][g]``, one for each output and group,
+       compared with that output's and group's outstanding count outside the
+       allocation loop, with ``SPACE[o]`` for each receiver. A write to A0's
+       ``LIMIT[g]`` address sets group ``g`` at every output. The pairing is
+       stated for each output.
+     - ``+test=reconfig`` of the derivative's bench (one output at ``SPACE``
+       128 with limits of 21 beside one at ``SPACE`` 64 with three groups
+       congested), and ``+test=workload`` with
+       ``FIGURE long_link_throughput_gbps`` (``make deep-check-function``)
+   * - Writes above the range are taken, not ignored, when bits 15:8 are
+       unread: a ``SPACE`` write of 0x0180 would be taken as 128 on an output
+       to a 64-entry receiver, and 0x0100 as 0, and a test value of 129
+       cannot tell the two checks apart.
+     - medium
+     - ``SPACE``, limit and table writes are range-checked on all 16 data
+       bits, so no ``csr_wdata`` bit is unread.
+     - ``+test=errors`` of the derivative's bench (writes of 0, 64, 128, 129,
+       0x0100, 0x0180 and 0xFFFF, table writes of 10 and 0x0010), and the
+       derivative's sign-off (``structure``, with no unread-input allowance)
+   * - Clock power is understated: about 24,500 flip-flops against A0's
+       13,977 draw about 1.75 times A0's 3.9 mW in the clock network, about
+       6.8 mW, not 5.9 mW.
+     - low
+     - The drop analysis at the floorplan and the strap sizing count 6.8 mW
+       for the clock network.
+     - the floorplan's drop analysis (``make deep-drop-floorplan``), the
+       derivative's sign-off (``power``, ``ir``) and run record 17
+   * - The release's memory schedule has no measurement of the derivative,
+       which is about 1.6 times A0's size, and release 1.1 already lost a
+       sign-off to memory.
+     - low
+     - The derivative's whole sign-off and one drop run are first run alone,
+       with their peak memory recorded, and release 1.5's schedule is set
+       from those figures.
+     - run record 17 (peak memory of the whole sign-off and of the drop run)

@@ -64,13 +64,15 @@ freeze, SRAMs included, of which 13,977 are flip-flops.
 The reset credit limit is then floor(64 / 6) = 10, which covers the credit
 round trip of 10 cycles.
 
-The deep-buffer derivative's first synthesis with A0's settings for 850 MHz
-gave 105,311 cells, SRAMs included, of which 25,024 are flip-flops, and
-17,600.0 um2 (2,751.9 um2 of it in the SRAMs), against the planning estimate
+The deep-buffer derivative's first synthesis with A0's settings for 850 MHz,
+under its own constraints (B0's margins, and the SRAM derate naming its
+SRAM), gave 106,654 cells, SRAMs included, of which 25,024 are flip-flops, and
+17,704.2 um2 (2,751.9 um2 of it in the SRAMs), against the planning estimate
 of about 100,000 cells and 24,500 flip-flops. That count is the derivative's
 planned size, at 6 groups. The units come from a second synthesis of the same
-RTL with each unit kept whole (``make deep-synth-units``, 106,651 cells in
-all), beside B2's RTL treated the same way:
+RTL and constraints with each unit kept whole (``make deep-synth-units``,
+108,234 cells in all), beside B2's RTL under A0's constraints treated the same
+way:
 
 .. list-table:: Cells and flip-flops by unit, units kept whole
    :header-rows: 1
@@ -83,23 +85,23 @@ all), beside B2's RTL treated the same way:
    * - ``rtr_ingress`` with its SRAM
      - 10
      - 3,715 (946)
-     - 7,532 (1,984)
-     - 75,320 (19,840)
+     - 7,677 (1,984)
+     - 76,770 (19,840)
    * - ``rtr_alloc``
      - 1
      - 17,306 (2,020)
-     - 18,422 (2,160)
-     - 18,422 (2,160)
+     - 18,450 (2,160)
+     - 18,450 (2,160)
    * - ``rtr_csr``
      - 1
      - 4,102 (933)
-     - 6,424 (1,460)
-     - 6,424 (1,460)
+     - 6,450 (1,460)
+     - 6,450 (1,460)
    * - ``rtr_xbar``
      - 1
      - 4,977 (820)
-     - 4,958 (820)
-     - 4,958 (820)
+     - 5,030 (820)
+     - 5,030 (820)
    * - ``rtr_egress``
      - 10
      - 150 (74)
@@ -108,8 +110,8 @@ all), beside B2's RTL treated the same way:
    * - the top's own cells
      - 1
      - 27 (4)
-     - 27 (4)
-     - 27 (4)
+     - 34 (4)
+     - 34 (4)
 
 Each input's free list and next-pointer array grow from 384 to 896 flip-flops
 each, which with the wider heads, tails and pointers adds 1,038 flip-flops an
@@ -1282,3 +1284,139 @@ With one set of limits for every output, as in A0, a tile could not serve both
 at once: with limits of 21, three congested groups would hold 63 of an A0-class
 receiver's 64 entries and the other three would share one credit a round trip,
 and with limits of 10 a long-link output would run at half rate.
+
+Outline
+~~~~~~~
+
+The outline was fixed from the first netlist that was laid out (105,311 cells
+under A0's constraints): 14,848.1 um2 of cells and 2,809.0 um2 of SRAMs at the
+floorplan need 38,323 um2 of core at 46%, which as a 3:2 rectangle of whole
+rows and sites is 592 rows (159.840 um) by 4,447 sites (240.138 um), aspect
+1.502. Five rows of pin margin, as in A0, give a die of 242.838 x 162.540 um,
+39,470.9 um2, 1.59 times A0's. The netlist synthesized under the derivative's
+own constraints (106,654 cells, see Sizing) starts at 46.35% on it (46.79%
+with the taps). The core size stands in one place, the derivative's flow
+settings (``flow/grade_deep.mk``), and the floorplan check
+(``make deep-layout-check``) reports the starting utilization and holds the
+die within 39,100 to 39,850 um2; it fails on A0's floorplan
+(``make deep-layout-check-broken``).
+
+Regions and SRAMs
+~~~~~~~~~~~~~~~~~
+
+The data flow and the regions are A0's: each port's pins, port registers,
+ingress and SRAM lie in its band on its own side, the read data run to the
+crossbar spine at the middle, and each output's data run back to its edge.
+Five 33.6 um SRAMs (168 um) do not fit in one column on a 159.84 um edge, so
+each side keeps A0's two staggered columns (ports 0, 2 and 4 outer, 1 and 3
+inner), pin edges towards the spine, on the M4 track grid, with the outer
+column 17.55 um and the inner 42.12 um from the core edge, port 0's and port
+4's SRAMs flush with the north and south core edges, and at least 10 um clear
+before every pin edge. The SRAM placement script finds each SRAM by its
+ingress instance and needed no change.
+
+Each input's free list and next-pointer array (1,792 flip-flops, the largest
+block of state) and about 5,000 cells of their write and read logic stand in a
+box level with its SRAM's address pins, between the SRAM and the spine, at 75%
+density. The logic is found by connection, since the netlist is flat, and a
+box that held the registers alone kept their logic out and overflowed the
+global route around every box. The boxes guide global placement only and are
+removed before legalization (``flow/entry_regions.tcl``). The allocator
+gathers at mid height around the spine without a region, since its loads lie
+on both sides.
+
+Crossbar spine
+~~~~~~~~~~~~~~
+
+The spine is 12 um wide at half density. Its width comes from the routing
+demand measured across the core (``make routing-demand``): A0's routed spine
+gives signal wires 14.7% of its vertical tracks over 24 um, and the
+derivative's first layout, with A0's 24 um spine, 22.3%, which is 5.9 to 8.9 um
+of a spine whose tracks routing can use to 60%. At 12 um the placed allocation
+loop gained 61 ps against 24 um, and the spine's demand rose to 24.5% of its
+tracks with cells at 27.8% of its area.
+
+Pins
+~~~~
+
+The pins keep A0's edges, order and layers: ports 0 to 4 on the west and 5 to
+9 on the east, north to south, each port's 148 pins in its band of a fifth of
+the die's edge (32.508 um), alternating between M4 and M6 at 0.2196 um (0.439
+um on each layer). The register port, clocks, resets and scan stay on M5 at the
+middle of the south edge, from 106.3 to 136.5 um.
+
+Power and M7
+~~~~~~~~~~~~
+
+The grid is A0's (M1 rails, M2 to M6, M7 straps every 4 groups between M6 and
+M8, M8 and M9 straps of 1.6 um every 5.4 um for each rail, the SRAMs' own grid),
+and a third of the M7 tracks stays reserved in groups of 8 of every 24 over the
+die's full height. The drop analysis of the floorplan (``make deep-drop-floorplan``)
+counts each SRAM at 4.57 mW (A0's measured figure, above the 2.5 mW that the
+specification counts) and the logic at 25.2 mW: A0's 20.6 mW with its 3.9 mW
+clock network replaced by 6.8 mW for 1.75 times the flip-flops, and its
+leakage scaled by the cell area (1.71 times). It read 1.55% at worst (VDD) over
+all four registrations, so A0's mesh was kept.
+
+Array step and bump registrations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is planned for an array step of 249.92 x 175.04 um, a whole
+number of M7 tracks (3,905) and M9 tracks (3,124) across and of M8 tracks
+(2,188) up, which leaves 7.08 and 12.50 um between dies. Across, the step is
+0.08 um short of 250 um, so the 50 um bump grid keeps its x offset within
+0.4 um over six columns; up, it is 25.04 um over 150 um, so alternate rows see
+the grid at 0 and 25 um. A tile therefore sees two registrations:
+
+.. list-table:: Bumps that feed the derivative's M9 straps
+   :header-rows: 1
+
+   * - registration (dx, dy)
+     - VDD bumps
+     - VSS bumps
+   * - (0, 0), A0's
+     - 15
+     - 20
+   * - (0, 25)
+     - 20
+     - 15
+
+The whole sign-off runs at A0's registration (``signoff/aldhibah_rtr_deep.toml``)
+and a drop run at the other (``signoff/deep/registration_x0y25.toml``), both
+written from the routed DEF by ``make deep-registrations``.
+
+Spare cells
+~~~~~~~~~~~
+
+B1's groups (two INVx1, two NAND2x1, two NOR2x1, AOI22x1, OAI22x1, BUFx2 and
+DFFHQNx1, with tie-low inputs) stand on a grid of 12 by 8 over the core,
+inserted after the scan chains are stitched and placed with the cells
+(``flow/spare_cells.tcl``), so they are out of the chains. The 96 groups take
+0.57% of the cell area, and every point of the rows lies within 14.46 um of a
+group on the routed layout (``make deep-spare-cells``).
+
+Timing at placement
+~~~~~~~~~~~~~~~~~~~
+
+The placement is judged at SS with the scan flip-flops, clock gates, OCV and
+uncertainty in, with ideal clocks. Every class was within about 5% of the
+period (-59 ps), so no path called for a change in the RTL before routing:
+
+.. list-table:: Worst slack by class after global placement, SS (flow)
+   :header-rows: 1
+
+   * - class
+     - slack
+   * - allocation loop
+     - -24.5 ps
+   * - head advance (128-to-1 successor selection)
+     - +87.4 ps
+   * - SRAM write
+     - +188.8 ps
+   * - SRAM read to the crossbar register
+     - +380.5 ps
+   * - cell and credit ports, in and out
+     - +450.3 and +446.7 ps
+
+The global route of that placement overflowed by 56 tracks, all at the inner
+SRAMs' pin edges and none over the spine or the port bands.
