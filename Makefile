@@ -338,9 +338,11 @@ deep-check-function: deep-sources
 deep-model-test: deep-sources
 	cd $(DEEP_DIR) && python3 -m pytest model -q -p no:cacheprovider
 
+# the patch's RTL lines give about 450 mutants, so they run 8 at a time
+DEEP_MUTANT_JOBS ?= 8
 deep-patch-mutants: deep-sources
 	python3 scripts/patch_mutants.py eco/deep.patch --tree $(DEEP_DIR) --design $(DEEP_DESIGN) --signoff $(CONFIG_DEEP) \
-	    --work $(DEEP_DIR)/mutants --jobs 4
+	    --work $(DEEP_DIR)/mutants --jobs $(DEEP_MUTANT_JOBS)
 
 # the derivative's RTL elaborated at its 128 entries, with the clock gate's model of the patch-line mutant check;
 # every lint warning fails but the two that the released RTL gives, waived by file and signal: blocking
@@ -637,7 +639,8 @@ placed-netlist-eqcheck: $(PLACED_NETLIST)
 CI_STEPS := check-function check-design-1ghz model-test sdc-check synth place early layout-check layout-check-cases \
     placed-netlist-eqcheck checks 1ghz-place 1ghz-layout-check compact-place compact-layout-check \
     compact-layout-check-broken b1-check-function b1-model-test b1-patch-mutants spare-cells-cases \
-    b2-check-function b2-model-test b2-elaborate b2-patch-mutants mask-layers-cases
+    b2-check-function b2-model-test b2-elaborate b2-patch-mutants mask-layers-cases \
+    deep-check-function deep-model-test deep-elaborate deep-patch-mutants deep-layout-check-broken
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \

@@ -523,3 +523,79 @@ The port timing of the derivative at each corner is in the Port timing
 document; at SS its links leave 796.7 ps for the wire against A0's 821.8 ps.
 The figures are those of its recorded sign-off (``runs/r11_compact.rst``).
 
+
+
+The deep-buffer derivative
+--------------------------
+
+The derivative ``aldhibah_rtr_deep`` holds 128 cells at each input and has a
+receiver space and credit limits for each output, so one tile can drive a
+derivative tile over a retimed long link and an A0-class tile over a short one
+at once. Its ports, port names, clocks, modes and port budgets are A0's, and
+its register map is in the interface specification, section "Deep-buffer
+derivative registers". It is laid out anew on its own die, with B0's hold and
+transition margins, and its constraints are ``constraints/deep/``.
+
+.. list-table:: What differs for the level above
+   :header-rows: 1
+
+   * - item
+     - A0 to B2
+     - derivative
+   * - die
+     - 192.240 x 129.060 um
+     - 242.838 x 162.540 um (39,470.9 um2), core at (1.350, 1.350)
+   * - pins
+     - ports in bands of 25.812 um
+     - A0's edges, order and layers, ports in bands of 32.508 um; register
+       port, clocks, resets and scan from 106.3 to 136.5 um on the south edge
+   * - array step and bump registrations
+     - 200 x 150 um at A0's registration
+     - 249.92 x 175.04 um, registrations (0, 0) and (0, 25)
+   * - entries at each input
+     - 64
+     - 128
+   * - receiver space and limits
+     - 64, ``LIMIT[g]`` for every output
+     - ``SPACE[o]`` and ``LIMIT[o][g]`` for each output, reset 64 and 10
+   * - ``INFO``
+     - 0xA006, 0xB106, 0xB206
+     - 0xD006
+
+**Settings for each link.** Out of every core reset the derivative is set for
+A0-class receivers. Software then sets each output by the tile at its other
+end, after the tables:
+
+.. list-table:: Settings of output ``o`` by its receiver
+   :header-rows: 1
+
+   * - receiver on output ``o``
+     - ``SPACE[o]``
+     - ``LIMIT[o][g]``, each group
+     - credit round trip carried at full rate
+   * - derivative tile, link retimed by up to five register stages each way
+     - 128
+     - 21
+     - up to 21 cycles (20 with five stages)
+   * - A0-class tile next to it
+     - 64 (reset)
+     - 10 (reset)
+     - up to 10 cycles
+
+A sender that feeds a derivative tile may count 128 entries for that link,
+since the derivative returns each credit as the cell leaves its queue. An
+A0-class tile that sends into a derivative keeps its own limits, which 128
+entries always hold. Lowering ``SPACE[o]``
+while cells are in flight does not withdraw them, so a link is set again only
+while it is idle with its credits home. A tile with all outputs at 128 and 21
+must not face an A0-class receiver, whose 64 entries its cells would
+overflow.
+
+**Bump registrations.** The step of 249.92 x 175.04 um is a whole number of M7
+and M9 tracks across and of M8 tracks up. Across it is 0.08 um short of 250 um,
+so every column sees the 50 um grid at A0's x offset (within 0.4 um over six
+columns); up it is 25.04 um over 150 um, so alternate rows see the grid at
+0 and 25 um. The feed points of each registration are in
+``signoff/aldhibah_rtr_deep.toml`` and ``signoff/deep/registration_x0y25.toml``.
+A third of the M7 tracks stays reserved over the die's full height, in groups
+of 8 of every 24, as in A0.
