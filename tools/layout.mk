@@ -159,3 +159,18 @@ drop-floorplan: place
 power-sources:
 	REGISTRATION="$(REGISTRATION)" SOURCES_LEFS="$(PICTURE_LEFS)" SOURCES_DEF=$(FINAL_DEF) \
 	    openroad -exit -no_init -threads 4 flow/power_sources.tcl 2>&1 | grep -E '^(sources|# V)'
+
+# the deep-buffer derivative's worst paths by class at SS and FF, on the routed database with a sign-off
+# run's parasitics (DEEP_SIGNOFF_OUT), for its run record
+DEEP_SIGNOFF_OUT ?= $(BUILD)/signoff/deep
+.PHONY: deep-path-report
+deep-path-report:
+	mkdir -p $(BUILD)/deep/checks/review
+	for corner in SS FF; do \
+	    PATHS_ODB=$(abspath $(BUILD)/deep/flow)/results/asap7/$(TOP)/base/6_final.odb \
+	    PATHS_LIBS="$$(echo '$(SYNTH_LIBS)' | sed "s/_SS_/_$${corner}_/g; s/fakeregfile_64x64/fakeregfile_128x64/")" \
+	    PATHS_SDC=constraints/deep/func.sdc PATHS_SPEF=$(DEEP_SIGNOFF_OUT)/parasitics/$$corner.spef PATHS_CORNER=$$corner \
+	        $(LAYPNR) -exit -no_init -threads 4 tools/deep_paths.tcl > $(BUILD)/deep/checks/review/paths_$$corner.txt 2>&1 \
+	        || { tail -n 20 $(BUILD)/deep/checks/review/paths_$$corner.txt; exit 1; }; \
+	    grep -E '^(paths |Startpoint|Endpoint|.*slack)' $(BUILD)/deep/checks/review/paths_$$corner.txt; \
+	done
