@@ -397,11 +397,11 @@ deep-layout-check-broken:
 	    $(DEEP_DIR)/checks/floorplan_broken.txt
 
 # spare groups of the placement (global placement, before legalization) and of the routed layout, with the
-# map of the routed one
+# map of the routed one (doc/spare_cells_deep.rst)
 deep-spare-cells:
 	python3 scripts/spare_cells.py $(DEEP_RESULTS)/3_3_place_gp.def --lef $(DEEP_LEFS)
-	$(if $(wildcard $(DEEP_RESULTS)/6_final.def),python3 scripts/spare_cells.py $(DEEP_RESULTS)/6_final.def --lef $(DEEP_LEFS) \
-	    --map $(DEEP_DIR)/spare_cells.rst)
+	$(if $(wildcard $(DEEP_RESULTS)/6_final.def),python3 scripts/spare_cells.py $(DEEP_DIR)/flow/results/asap7/$(TOP)/base/6_final.def --lef $(DEEP_LEFS) \
+	    --map doc/spare_cells_deep.rst)
 
 # the sign-off configurations, one for each registration of the bump grid, with the feed points under the
 # pads read off the routed DEF. The level above steps the tile by 249.92 x 175.04 um (3,905 M7 and 3,124 M9
@@ -568,6 +568,15 @@ signoff-compact:
 signoff-compact-%:
 	signoff run signoff/compact/registration_$*.toml --only ir -j 2 --out $(BUILD)/signoff/compact-ir-$*
 
+# the deep-buffer derivative's whole sign-off at A0's registration and its drop at the other, each with its
+# own output folder; not yet part of the release
+.PHONY: signoff-deep
+signoff-deep:
+	signoff run $(CONFIG_DEEP) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/deep
+
+signoff-deep-%:
+	signoff run signoff/deep/registration_$*.toml --only ir -j 2 --out $(BUILD)/signoff/deep-ir-$*
+
 signoff: final
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory 1ghz-final
@@ -615,6 +624,12 @@ signoff: final
 # the integration notes' pin table, from the routed DEF
 doc-pins: $(FINAL_DEF)
 	python3 scripts/pin_table.py $< --title "Signal pins of A0 and B0 (positions from the die's south-west corner)" > doc/pins.rst
+
+# the deep-buffer derivative's pin table, from its routed DEF
+.PHONY: doc-pins-deep
+doc-pins-deep:
+	python3 scripts/pin_table.py $(DEEP_RESULTS)/6_final.def \
+	    --title "Signal pins of the deep-buffer derivative (positions from the die's south-west corner)" > doc/pins_deep.rst
 
 # the compact derivative's pin table, from its routed DEF
 .PHONY: doc-pins-compact
