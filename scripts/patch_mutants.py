@@ -66,13 +66,14 @@ PORT = re.compile(r"^\s*(input|output|inout)\s+(?:logic|wire|reg|bit)?\s*(?:sign
 SIGNAL = re.compile(r"^\s*(?:input\s+|output\s+|inout\s+)?(?:logic|wire|reg|bit)\s*(?:signed\s+)?((?:\[[^\]]*\]\s*)*)(\w+)")
 PARAMETER = re.compile(r"\b(parameter|localparam)\s+(?:int\s+|integer\s+|logic\s*(?:\[[^\]]*\])?\s*)?(\w+)\s*=\s*([^,;)]+(?:\([^)]*\)[^,;)]*)?)")
 TOKEN = re.compile(
-    r"(?P<sized>\d+'[sS]?[bBoOdDhH][0-9a-fA-F_xXzZ?]+)|(?P<cast>\d+')(?=\()|(?P<fill>'[01xXzZ])|"
+    r"(?P<sized>\d+'[sS]?[bBoOdDhH][0-9a-fA-F_xXzZ?]+)|(?P<cast>\d+')(?=\()|"
+    r"(?P<based>'[sS]?[bBoOdDhH][0-9a-fA-F_]+)|(?P<fill>'[01xXzZ])|"
     r"(?P<number>\d+)|(?P<name>[A-Za-z_$][\w$]*)|"
     r"(?P<op>===|!==|<<<|>>>|==|!=|<=|>=|&&|\|\||<<|>>|~&|~\||~\^|\^~|\+:|-:|[-+*/%<>&|^~!?:=(){}\[\],.;'])|"
     r"(?P<space>\s+)")
 SWAPS = {"==": "!=", "!=": "==", "<": ">=", ">=": "<", ">": "<=", "<=": ">", "&&": "||", "||": "&&",
          "&": "|", "|": "&", "^": "&", "+": "-", "-": "+", "<<": ">>", ">>": "<<"}
-OPERAND_END = {"name", "number", "sized", "fill"}
+OPERAND_END = {"name", "number", "sized", "based", "fill"}
 
 
 def fail(message):
@@ -276,6 +277,16 @@ def sized_flips(literal):
     return [(f"bit {bit} of {literal} inverted", f"{size}'{match.group(2)}h{value ^ (1 << bit):x}") for bit in bits]
 
 
+def based_flips(literal):
+    """An unsized based literal ('hf1): each bit up to one above its highest inverted."""
+    match = re.match(r"'([sS]?)([bBoOdDhH])([0-9a-fA-F_]+)$", literal)
+    if not match:
+        return []
+    value = int(match.group(3).replace("_", ""), {"b": 2, "o": 8, "d": 10, "h": 16}[match.group(2).lower()])
+    return [(f"bit {bit} of {literal} inverted", f"'{match.group(1)}h{value ^ (1 << bit):x}")
+            for bit in range(max(4, value.bit_length() + 1))]
+
+
 def expression_mutants(text, module):
     """(what, new text) for each operator, constant and operand of an expression."""
     tokens = tokenize(text)
@@ -303,6 +314,9 @@ def expression_mutants(text, module):
                                 text[:start] + SWAPS[value] + text[end:]))
             elif kind == "sized":
                 for what, literal in sized_flips(value):
+                    mutants.append((what, text[:start] + literal + text[end:]))
+            elif kind == "based":
+                for what, literal in based_flips(value):
                     mutants.append((what, text[:start] + literal + text[end:]))
             elif kind == "fill" and value in ("'0", "'1"):
                 other = "'1" if value == "'0" else "'0"
