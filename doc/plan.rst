@@ -1420,3 +1420,18 @@ period (-59 ps), so no path called for a change in the RTL before routing:
 
 The global route of that placement overflowed by 56 tracks, all at the inner
 SRAMs' pin edges and none over the spine or the port bands.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit ``7d06266``. Its RTL lines in
+``eco/deep.patch`` have not changed since the first patch (``b672dd7``), and
+the first full pass on them, laid out to GDS and signed off whole, needed no
+RTL change: every path class stood within 5% of the period at placement, and
+the whole sign-off gave SIGNOFF PASS with +165.2 ps of setup and +9.6 ps of
+hold at worst (run record 17). The patched RTL's twelve files are hashed in
+``eco/deep_rtl.sha256``, and ``make deep-rtl-freeze`` compares the patched
+sources with that list in CI. A later RTL change needs a reason from a report,
+a review or a failing test, recorded with the change, and writes the list
+again (``make deep-rtl-freeze-list``). The bench, model and vectors in the
+same patch are not frozen.

@@ -98,3 +98,20 @@ aldhibah_rtr_compact,setup_slack_ns,0.200516
 aldhibah_rtr_compact,synth_cells,63529
 aldhibah_rtr_compact,timed_endpoints,58994
 aldhibah_rtr_compact,wire_length_um,473627
+aldhibah_rtr_deep,bench_cycles,7358
+aldhibah_rtr_deep,bench_idle_latency_cycles,6
+aldhibah_rtr_deep,bench_long_link_throughput_gbps,544
+aldhibah_rtr_deep,bench_throughput_gbps,544
+aldhibah_rtr_deep,cell_area_um2,18998.8
+aldhibah_rtr_deep,core_area_um2,38383.7
+aldhibah_rtr_deep,die_area_um2,39470.9
+aldhibah_rtr_deep,excepted_endpoints,5728
+aldhibah_rtr_deep,exceptions,14
+aldhibah_rtr_deep,hold_slack_ns,0.00963
+aldhibah_rtr_deep,max_delays_ns,1.1765
+aldhibah_rtr_deep,period_ns,1.1765
+aldhibah_rtr_deep,power_mw,80.0848
+aldhibah_rtr_deep,setup_slack_ns,0.165182
+aldhibah_rtr_deep,synth_cells,106644
+aldhibah_rtr_deep,timed_endpoints,103224
+aldhibah_rtr_deep,wire_length_um,808272
