@@ -26,12 +26,13 @@ import tomllib
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 
-# bench build and run as the sign-off's bench logs give them
+# bench build and run as the sign-off's bench logs give them, but without --output-groups: a mutant then
+# changes one or two generated sources, and only those are compiled again (about 10 s in place of 100 s)
 VERILATOR_FLAGS = [
     "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
     "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--cc", "--main", "--exe",
     "--prefix", "Vbench", "-o", "bench", "--x-initial", "unique", "--x-assign", "unique",
-    "--output-groups", "4", "--output-split-cfuncs", "1000",
+    "--output-split-cfuncs", "1000",
 ]
 MAKE_FLAGS = ["OPT_FAST=-O1", "OPT_GLOBAL=-O1", "OBJCACHE="]
 RUN_LIMITS = ["prlimit", "--fsize=50000000", "--core=0", "--stack=1000000000"]
@@ -669,6 +670,8 @@ def main():
     parser.add_argument("--timeout", type=float, default=60.0, help="seconds before a run counts as hanging, "
                                                                      "at least ten times its unmutated time")
     parser.add_argument("--list", action="store_true", help="list the mutants and build nothing")
+    parser.add_argument("--unobservable", help="mutants that no run of the bench can catch, one a line: "
+                                               "PATH:LINE, a tab, the change as listed, a tab, the reason")
     parser.add_argument("--keep", action="store_true", help="keep each mutant's build")
     args = parser.parse_args()
     if not 1 <= args.jobs <= 8:
@@ -718,6 +721,22 @@ def main():
                             "original": line, "text": new, "module": module})
     if not mutants:
         fail("no mutants on the added lines")
+
+    # survivors argued unobservable at the ports; each entry must name a mutant of this diff
+    listed = {}
+    if args.unobservable:
+        with open(args.unobservable) as listing:
+            for number, entry in enumerate(listing, 1):
+                if not entry.strip() or entry.startswith("#"):
+                    continue
+                fields = entry.rstrip("\n").split("\t")
+                if len(fields) != 3 or not all(field.strip() for field in fields):
+                    fail(f"{args.unobservable}:{number}: unparsed line")
+                listed[(fields[0], fields[1])] = fields[2]
+        drawn = {(f"{m['path']}:{m['line']}", m["what"]) for m in mutants}
+        for place, what in listed:
+            if (place, what) not in drawn:
+                fail(f"{args.unobservable}: {place} {what} is not a mutant of this diff")
     if args.list:
         for mutant in mutants:
             print(f"m{mutant['number']:03d} {mutant['path']}:{mutant['line']}: {mutant['what']}: {mutant['text'].strip()}")
@@ -790,6 +809,12 @@ def main():
                         mutant.update(verdict="equivalent", detail="every run passes, and Yosys proves the module unchanged")
                     else:
                         mutant.update(detail="every run passes, and no proof of equivalence")
+                reason = listed.get((f"{mutant['path']}:{mutant['line']}", mutant["what"]))
+                if reason and mutant["verdict"] == "survived":
+                    mutant.update(verdict="unobservable", detail=f"every run passes; listed, not proved: {reason}")
+                elif reason:
+                    mutant.update(verdict="listed but " + mutant["verdict"],
+                                  detail=f"listed as unobservable, yet {mutant['detail']}")
         if not args.keep:
             shutil.rmtree(os.path.join(folder, "obj"), ignore_errors=True)
         with printing:
@@ -808,15 +833,17 @@ def main():
                              mutant["verdict"], mutant["detail"], mutant["text"].strip()])
 
     counts = {verdict: sum(1 for m in mutants if m["verdict"] == verdict)
-              for verdict in ("caught", "survived", "unchanged", "equivalent", "build failed")}
+              for verdict in ("caught", "survived", "unchanged", "equivalent", "unobservable", "build failed")}
+    stale = sum(1 for m in mutants if m["verdict"].startswith("listed but"))
     broken_runs = len(bench.plusargs) - len(usable)
     minutes = (time.time() - began) / 60
     print(f"patch mutants: {len(mutants)} mutants of {len({(m['path'], m['line']) for m in mutants})} lines: "
           f"{counts['caught']} caught, {counts['survived']} survived, {counts['unchanged']} with an unchanged model, "
-          f"{counts['equivalent']} proved equivalent, "
+          f"{counts['equivalent']} proved equivalent, {counts['unobservable']} listed as unobservable, "
+          f"{stale} listed but not surviving, "
           f"{counts['build failed']} build failures; {broken_runs} runs fail without a mutant; "
           f"{minutes:.1f} minutes at {args.jobs} jobs")
-    if counts["survived"] or counts["build failed"] or broken_runs:
+    if counts["survived"] or counts["build failed"] or broken_runs or stale:
         print("patch mutants: FAIL")
         return 1
     print("patch mutants: PASS")
