@@ -338,11 +338,23 @@ deep-check-function: deep-sources
 deep-model-test: deep-sources
 	cd $(DEEP_DIR) && python3 -m pytest model -q -p no:cacheprovider
 
-# the patch's RTL lines give about 450 mutants, so they run 8 at a time
+# the patch's RTL lines give 449 mutants, so they run 8 at a time; the one that no run can catch is listed
+# with its reason in eco/deep_unobservable.txt
 DEEP_MUTANT_JOBS ?= 8
 deep-patch-mutants: deep-sources
 	python3 scripts/patch_mutants.py eco/deep.patch --tree $(DEEP_DIR) --design $(DEEP_DESIGN) --signoff $(CONFIG_DEEP) \
-	    --work $(DEEP_DIR)/mutants --jobs $(DEEP_MUTANT_JOBS)
+	    --work $(DEEP_DIR)/mutants --jobs $(DEEP_MUTANT_JOBS) --unobservable eco/deep_unobservable.txt
+
+# the list of unobservable mutants must name mutants of the patch: one entry moved to a line without
+# mutants must fail
+.PHONY: deep-unobservable-broken
+deep-unobservable-broken: deep-sources
+	mkdir -p $(DEEP_DIR)/checks
+	sed 's/^rtl\/rtr_alloc.sv:203\t/rtl\/rtr_alloc.sv:202\t/' eco/deep_unobservable.txt > $(DEEP_DIR)/checks/unobservable_moved.txt
+	! python3 scripts/patch_mutants.py eco/deep.patch --tree $(DEEP_DIR) --design $(DEEP_DESIGN) --work $(DEEP_DIR)/mutants-list \
+	    --list --unobservable $(DEEP_DIR)/checks/unobservable_moved.txt > $(DEEP_DIR)/checks/unobservable_moved.log
+	grep -x "patch mutants: FAIL: .*unobservable_moved.txt: rtl/rtr_alloc.sv:202 bit 0 of 1'b0 inverted is not a mutant of this diff" \
+	    $(DEEP_DIR)/checks/unobservable_moved.log
 
 # the derivative's RTL elaborated at its 128 entries, with the clock gate's model of the patch-line mutant check;
 # every lint warning fails but the two that the released RTL gives, waived by file and signal: blocking
@@ -676,7 +688,7 @@ CI_STEPS := check-function check-design-1ghz model-test sdc-check synth place ea
     compact-layout-check-broken b1-check-function b1-model-test b1-patch-mutants spare-cells-cases \
     b2-check-function b2-model-test b2-elaborate b2-patch-mutants mask-layers-cases \
     deep-check-function deep-model-test deep-elaborate deep-patch-mutants deep-layout-check-broken \
-    deep-rtl-freeze deep-rtl-freeze-broken
+    deep-rtl-freeze deep-rtl-freeze-broken deep-unobservable-broken
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
