@@ -666,7 +666,7 @@ def main():
                                                            "are relative to")
     parser.add_argument("--bench-dir", help="folder whose files replace the design's bench files of the same names")
     parser.add_argument("--work", default="build/b1/mutants-work")
-    parser.add_argument("--jobs", type=int, default=4, help="builds at a time, 1 to 8")
+    parser.add_argument("--jobs", type=int, default=4, help="builds at a time, 1 to 16")
     parser.add_argument("--timeout", type=float, default=60.0, help="seconds before a run counts as hanging, "
                                                                      "at least ten times its unmutated time")
     parser.add_argument("--list", action="store_true", help="list the mutants and build nothing")
@@ -674,8 +674,8 @@ def main():
                                                "PATH:LINE, a tab, the change as listed, a tab, the reason")
     parser.add_argument("--keep", action="store_true", help="keep each mutant's build")
     args = parser.parse_args()
-    if not 1 <= args.jobs <= 8:
-        fail("--jobs must be 1 to 8")
+    if not 1 <= args.jobs <= 16:
+        fail("--jobs must be 1 to 16")
     began = time.time()
 
     os.chdir(ROOT)
