@@ -77,7 +77,7 @@ b1-model-test: b1-sources
 # only change is INFO's byte, the mutants of the OPEN read survive (24 minutes, not in CI)
 b1-patch-mutants: b1-sources
 	python3 scripts/patch_mutants.py eco/b1.patch --tree $(B1_DIR) --design $(B1_DESIGN) --signoff $(CONFIG_B1) \
-	    --work $(B1_DIR)/mutants --jobs 4
+	    --work $(B1_DIR)/mutants --jobs 8
 
 b1-patch-mutants-broken: b1-sources
 	rm -rf $(B1_DIR)/released-bench
@@ -125,7 +125,7 @@ b2-model-test: b2-sources
 
 b2-patch-mutants: b2-sources
 	python3 scripts/patch_mutants.py eco/b2.patch --tree $(B2_DIR) --design $(B2_DESIGN) --signoff $(CONFIG_B2) \
-	    --work $(B2_DIR)/mutants --jobs 4
+	    --work $(B2_DIR)/mutants --jobs 8
 
 # B2's RTL elaborated at 8 and 12 groups, where OPEN's upper registers are built, with the clock gate's
 # model of the patch-line mutant check. Every lint warning fails but the three that the released RTL gives,
@@ -338,9 +338,9 @@ deep-check-function: deep-sources
 deep-model-test: deep-sources
 	cd $(DEEP_DIR) && python3 -m pytest model -q -p no:cacheprovider
 
-# the patch's RTL lines give 449 mutants, so they run 8 at a time; the one that no run can catch is listed
+# the patch's RTL lines give 449 mutants, so they run 12 at a time; the one that no run can catch is listed
 # with its reason in eco/deep_unobservable.txt
-DEEP_MUTANT_JOBS ?= 8
+DEEP_MUTANT_JOBS ?= 12
 deep-patch-mutants: deep-sources
 	python3 scripts/patch_mutants.py eco/deep.patch --tree $(DEEP_DIR) --design $(DEEP_DESIGN) --signoff $(CONFIG_DEEP) \
 	    --work $(DEEP_DIR)/mutants --jobs $(DEEP_MUTANT_JOBS) --unobservable eco/deep_unobservable.txt
