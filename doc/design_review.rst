@@ -481,4 +481,5 @@ the placement, routing and sign-off runs of ``runs/``.
      - The derivative's whole sign-off and one drop run are first run alone,
        with their peak memory recorded, and release 1.5's schedule is set
        from those figures.
-     - run record 17 (peak memory of the whole sign-off and of the drop run)
+     - run record 17 (peak memory of the whole sign-off, 29.3 GB, and of the
+       drop run, 6.4 GB, each of its own process tree; neither ran alone)

@@ -599,3 +599,22 @@ columns); up it is 25.04 um over 150 um, so alternate rows see the grid at
 ``signoff/aldhibah_rtr_deep.toml`` and ``signoff/deep/registration_x0y25.toml``.
 A third of the M7 tracks stays reserved over the die's full height, in groups
 of 8 of every 24, as in A0.
+
+.. list-table:: The deep-buffer derivative's static drop at each registration (sign-off, estimate)
+   :header-rows: 1
+
+   * - registration (dx, dy)
+     - VDD bumps, VSS bumps
+     - VDD
+     - VSS
+   * - (0, 0)
+     - 15, 20
+     - 1.42% (8.96 mV)
+     - 1.37% (8.65 mV)
+   * - (0, 25)
+     - 20, 15
+     - 1.29% (8.10 mV)
+     - 1.53% (9.61 mV)
+
+The figures are those of run record 17, on the derivative's first layout,
+which is not yet released.

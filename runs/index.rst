@@ -206,9 +206,22 @@ Area is standard-cell area without the SRAMs (2,341 um2 for the ten).
      - 0 (deck)
      - 10,740, 10,745, 10,826, 10,826, 11,399 and 11,074
      - ``r16_release.rst``
+   * - 17
+     - ``bacbc47``
+     - the deep-buffer derivative's first full pass: synthesized at full size
+       (106,654 cells), laid out to GDS from its own floorplan, whole sign-off
+       with ``--record`` SIGNOFF PASS (27 checks); not released
+     - +165.2
+     - 0
+     - +9.6
+     - 56 (placement); 11 above the adjusted capacity after the tree, with free tracks
+     - 0 (deck)
+     - 18,999
+     - ``r17_deep.rst``
 
 ``signoff.csv`` holds the figures that run 06 recorded for A0
 (``aldhibah_rtr``), run 07 for B0 (``aldhibah_rtr_b0``), run 09 for the
 1 GHz grade (``aldhibah_rtr_1ghz``), run 11 for the compact derivative
-(``aldhibah_rtr_compact``), run 13 for B1 (``aldhibah_rtr_b1``) and run 15 for
-B2 (``aldhibah_rtr_b2``).
+(``aldhibah_rtr_compact``), run 13 for B1 (``aldhibah_rtr_b1``), run 15 for
+B2 (``aldhibah_rtr_b2``) and run 17 for the deep-buffer derivative
+(``aldhibah_rtr_deep``).

@@ -23,7 +23,12 @@ reservation, with B0's hold and transition margins; at ten cells a cycle it
 carries 640 Gb/s. The compact derivative is A0's netlist laid out again on a
 3:2 outline a fifth smaller (19,785.1 um2 against 24,810.5 um2), with B0's
 margins, and is signed off at the four registrations of the bump grid that a
-tighter array step gives.
+tighter array step gives. The deep-buffer derivative doubles each input's
+buffer to 128 entries and adds a receiver-space register and credit limits
+for each output, so that one tile drives a receiver over a long link with up
+to five register stages each way at full rate beside an A0-class receiver; it
+is synthesized and laid out anew and has had its first full pass, but is not
+yet released.
 
 ![Routed layout of revision A0](doc/images/aldhibah_rtr_a0.png)
 
@@ -33,7 +38,9 @@ middle, and the south pins of the register port, clocks and scan. It is made
 by `make final doc-picture`; `make 1ghz-final 1ghz-doc-picture` makes the
 grade's (`doc/images/aldhibah_rtr_1ghz.png`) and `make compact-final
 compact-doc-picture` the compact derivative's
-(`doc/images/aldhibah_rtr_compact.png`).
+(`doc/images/aldhibah_rtr_compact.png`), and `make deep-final
+deep-doc-picture` the deep-buffer derivative's
+(`doc/images/aldhibah_rtr_deep.png`).
 
 ## Targets and results
 
@@ -61,28 +68,38 @@ recorded runs (`runs/r06_recorded_signoff_head.rst`, `runs/r07_b0_eco.rst`
 and the four above), which the release run's record checks found within 2%;
 `runs/signoff.csv` holds them. No item stands in a pending list.
 
-| target | specification | A0 | B0 | B1 | B2 | 1 GHz grade | compact derivative | source |
-|---|---|---|---|---|---|---|---|---|
-| core clock, setup at SS | 850 MHz (1,176.5 ps) in A0, B0, B1 and B2, 1 GHz (1,000 ps) in the grade; 35 ps uncertainty, 5% OCV | +198.1 ps (`func`), +328.7 ps (`shift`) | +198.0 ps (`func`), +328.7 ps (`shift`) | +191.3 ps (`func`), +280.9 ps (`shift`) | +191.2 ps (`func`), +280.5 ps (`shift`) | +76.3 ps (`func`), +169.4 ps (`shift`) | +200.5 ps (`func`), +320.7 ps (`shift`) | sign-off slack, both modes, SS/TT/FF |
-| hold at SS, TT and FF | 5 ps uncertainty in A0, 10 ps in B0, B1, B2, the grade and the compact | +20.8, +14.3, +8.0 ps | +18.7, +10.4, +4.7 ps | +18.8, +10.2, +4.7 ps | +18.7, +10.4, +4.7 ps | +22.7, +13.3, +5.2 ps | +26.1, +14.8, +7.2 ps | sign-off slack |
-| max transition | 100 ps on clocks; on data 150 ps in A0, 100 ps in B0, B1, B2, the grade and the compact | met, worst data pin 111.0 ps at SS | met, worst data pin 93.9 ps at SS | met, worst data pin 93.9 ps at SS | met, worst data pin 93.9 ps at SS | met, worst pin 84.1 ps at SS (a clock pin) | met, worst data pin 91.4 ps at SS | sign-off electrical |
-| port budgets | 530 ps in, 470 ps out; register port 4 ns | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | sign-off sdc, slack |
-| clock tree | 60 ps clock-pin slew at TT; port registers near the mean arrival | 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps; 222 ps mean arrival at SS | same tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | B0's tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | B1's tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | 47.5 ps slew; port skew 7.0 ps; register skew 18.3 ps; 220 ps mean arrival at SS | 49.1 ps slew; port skew 5.1 ps; 214.5 ps mean arrival at SS | sign-off clocks |
-| clock insertion | under 300 ps | `clk_core` 158 to 212 ps | same tree | B0's tree, `clk_core` 159 to 212 ps | B1's tree, `clk_core` 159 to 212 ps | `clk_core` 156 to 210 ps | `clk_core` 159 to 212 ps | `make measure` |
-| SLVT share | at most 28% of cells | 1.54% | 1.55% | 1.54% | 1.54% | 2.85% | 1.57% | `make measure` |
-| outline | 24,600 to 25,000 um2; 3:2 at 46% starting utilization in A0, A0's outline in the grade; 19,450 to 19,850 um2, 3:2, in the compact | 24,810.5 um2; core 189.54 x 126.36 um; 46.12% at the floorplan, 55.13% final | frozen | frozen | frozen | A0's; 46.49% at the floorplan, 57.89% final | 19,785.1 um2 (window 19,450 to 19,850); core 168.912 x 112.590 um; 58.09% at the floorplan, 71.11% final | sign-off goals, `make measure`, `make outline-check-1ghz` |
-| pins | ports 0-4 west, 5-9 east in port order; register port, clocks and scan south; A0's in the grade | met | frozen | frozen | frozen | equal to A0's | A0's edges, order and layers, bands of 23.058 um | `make layout-check`, sign-off frozen, `make outline-check-1ghz` |
-| routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | 55.94% of M7 free, reserved tracks open in the abstract | 55.91% free, open | 55.87% free, open | 55.87% free, open; new wires on M2 to M4, M5 at two port pins | 55.54% free, open | 53.33% free, open | sign-off routing, `make measure`, `make m7-check-a0`/`-b0`/`-1ghz` |
-| static IR drop | 3% a rail (18.9 mV); 2.5 mW per SRAM, 2.95 mW in the grade; the compact at four bump registrations | 2.07% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.36% (14.9 mV), estimate | 2.40% (15.1 mV) at A0's registration; 1.75%, 2.37%, 1.76% at the other three; estimate | sign-off ir |
-| DRC, LVS | no class beyond a stock block's | met | met | met | met | met | met | sign-off drc, lvs |
-| throughput | 544 Gb/s; 640 Gb/s in the grade | 544.0 Gb/s | same RTL | 544 Gb/s | 544 Gb/s | 640 Gb/s (ten cells a cycle at 1 GHz) | 544 Gb/s | bench, `+test=workload`; sign-off goals |
-| idle latency | at most 8 cycles | 6 cycles | same RTL | 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench, `+test=latency` |
-| cells | 63,529 planned at 6 groups (`doc/plan.rst`, Sizing) | 63,529 synthesized, 74,420 placed | 74,480 placed | 63,743 synthesized from B1's RTL, 75,298 placed | 63,168 synthesized from B2's RTL (sign-off's count), 75,298 placed | 64,426 synthesized, 81,660 placed | A0's netlist (63,529), 78,571 placed | sign-off size, placement |
-| power |  | 66.3 mW on the workload, 45.7 mW of it in the SRAMs (estimate) | 66.3 mW (estimate) | 66.3 mW (estimate) | 66.3 mW (estimate) | 75.9 mW at 1 GHz, 51.5 mW in the SRAMs (estimate) | 66.3 mW, 45.6 mW in the SRAMs (estimate) | sign-off power |
-| hold buffers | under 8% of cell area | 3,950 cells, 3.16% | 3,962 cells, 3.17% | 3,962 cells, 3.15% | 3,962 cells, 3.15% | 6,499 cells, 4.82% | 4,367 cells, 3.52% | `make measure`, `make eco-measure` |
-| ECO size | B0 and B1: at most 2,000 added or resized, 500 moved; B2: none, in metal alone from spare cells |  | 60 added and 27 resized (87), 17 moved, 172 nets rerouted | 820 added (116 patch, 660 spare) and 1 resized (821), 1 moved, 356 nets rerouted | no cell added, removed, resized or moved; 39 spare cells connected, 85 nets rerouted, masks V1 to M5 changed |  |  | sign-off frozen and goals |
-| register map | A0 and B0: `INFO` 0xA006; B1: `INFO` 0xB106 and `OPEN[o]` at 0x01 to 0x0A; B2: `INFO` 0xB206 and `OPEN[o]` bit `G` | `INFO` 0xA006 | same RTL | `INFO` 0xB106, `OPEN[0]` to `OPEN[9]` | `INFO` 0xB206, bit 6 of `OPEN[o]` for a full receiver | 0xA006 | 0xA006 | bench (B1 and B2: the patched benches) |
-| spare cells | B1: every point of the rows within 15 um of a group, under 1% of cell area; B2: what is left, by type |  |  | 60 groups of 11 cells, 68.2 um2 (0.63%), every point within 14.675 um | 39 of 660 used; farthest point from an unused cell of a type 14.6 (NOR2) to 35.6 um (BUFx2) |  |  | `make b1-spare-cells`, `make b2-spare-cells` |
+The deep-buffer derivative's column is not part of the release. Its figures
+are those of its first full pass (`runs/r17_deep.rst`): a whole
+`signoff run --record` on a clean checkout of commit `bacbc47`, SIGNOFF PASS
+with 27 checks in 103 minutes at 4 threads, with `lock` passing in a run of
+its own, and the drop at the second bump registration from
+`make signoff-deep-x0y25` on the same layout. Its RTL is frozen at `7d06266`;
+its die-area goal and its release are still to come. The six released
+designs, rebuilt on a clean checkout of `6d07f24`, keep release 1.4's final
+DEFs byte for byte.
+
+| target | specification | A0 | B0 | B1 | B2 | 1 GHz grade | compact derivative | deep-buffer derivative, first pass (run 17, not released) | source |
+|---|---|---|---|---|---|---|---|---|---|
+| core clock, setup at SS | 850 MHz (1,176.5 ps) in A0, B0, B1, B2 and the deep-buffer derivative, 1 GHz (1,000 ps) in the grade; 35 ps uncertainty, 5% OCV | +198.1 ps (`func`), +328.7 ps (`shift`) | +198.0 ps (`func`), +328.7 ps (`shift`) | +191.3 ps (`func`), +280.9 ps (`shift`) | +191.2 ps (`func`), +280.5 ps (`shift`) | +76.3 ps (`func`), +169.4 ps (`shift`) | +200.5 ps (`func`), +320.7 ps (`shift`) | +165.2 ps (`func`), +216.8 ps (`shift`) | sign-off slack, both modes, SS/TT/FF |
+| hold at SS, TT and FF | 5 ps uncertainty in A0, 10 ps in B0, B1, B2, the grade and the derivatives | +20.8, +14.3, +8.0 ps | +18.7, +10.4, +4.7 ps | +18.8, +10.2, +4.7 ps | +18.7, +10.4, +4.7 ps | +22.7, +13.3, +5.2 ps | +26.1, +14.8, +7.2 ps | +28.7, +17.9, +9.6 ps | sign-off slack |
+| max transition | 100 ps on clocks; on data 150 ps in A0, 100 ps in B0, B1, B2, the grade and the derivatives | met, worst data pin 111.0 ps at SS | met, worst data pin 93.9 ps at SS | met, worst data pin 93.9 ps at SS | met, worst data pin 93.9 ps at SS | met, worst pin 84.1 ps at SS (a clock pin) | met, worst data pin 91.4 ps at SS | met, worst data pin 92.3 ps at SS | sign-off electrical |
+| port budgets | 530 ps in, 470 ps out; register port 4 ns | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | met (sdc 23 of 23) | sign-off sdc, slack |
+| clock tree | 60 ps clock-pin slew at TT; port registers near the mean arrival | 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps; 222 ps mean arrival at SS | same tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | B0's tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | B1's tree: 47.4 ps slew; port skew 6.1 ps; register skew 16.1 ps | 47.5 ps slew; port skew 7.0 ps; register skew 18.3 ps; 220 ps mean arrival at SS | 49.1 ps slew; port skew 5.1 ps; 214.5 ps mean arrival at SS | 48.9 ps slew; port skew 11.3 ps; 236.1 ps mean arrival at SS | sign-off clocks |
+| clock insertion | under 300 ps | `clk_core` 158 to 212 ps | same tree | B0's tree, `clk_core` 159 to 212 ps | B1's tree, `clk_core` 159 to 212 ps | `clk_core` 156 to 210 ps | `clk_core` 159 to 212 ps | `clk_core` 170 to 239 ps | `make measure` |
+| SLVT share | at most 28% of cells | 1.54% | 1.55% | 1.54% | 1.54% | 2.85% | 1.57% | 2.11% | `make measure` |
+| outline | 24,600 to 25,000 um2; 3:2 at 46% starting utilization in A0, A0's outline in the grade; 19,450 to 19,850 um2, 3:2, in the compact; 3:2 at 46% of its first synthesis in the deep-buffer derivative | 24,810.5 um2; core 189.54 x 126.36 um; 46.12% at the floorplan, 55.13% final | frozen | frozen | frozen | A0's; 46.49% at the floorplan, 57.89% final | 19,785.1 um2 (window 19,450 to 19,850); core 168.912 x 112.590 um; 58.09% at the floorplan, 71.11% final | 39,470.9 um2 (no window locked yet); core 240.138 x 159.840 um; 46.35% at the floorplan, 57.26% final | sign-off goals, `make measure`, `make outline-check-1ghz` |
+| pins | ports 0-4 west, 5-9 east in port order; register port, clocks and scan south; A0's in the grade | met | frozen | frozen | frozen | equal to A0's | A0's edges, order and layers, bands of 23.058 um | A0's edges, order and layers, bands of 32.508 um | `make layout-check`, sign-off frozen, `make outline-check-1ghz` |
+| routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | 55.94% of M7 free, reserved tracks open in the abstract | 55.91% free, open | 55.87% free, open | 55.87% free, open; new wires on M2 to M4, M5 at two port pins | 55.54% free, open | 53.33% free, open | 52.76% free | sign-off routing, `make measure`, `make m7-check-a0`/`-b0`/`-1ghz` |
+| static IR drop | 3% a rail (18.9 mV); 2.5 mW per SRAM, 2.95 mW in the grade; the compact at four bump registrations, the deep-buffer derivative at two | 2.07% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.36% (14.9 mV), estimate | 2.40% (15.1 mV) at A0's registration; 1.75%, 2.37%, 1.76% at the other three; estimate | 1.42% (8.96 mV) at A0's registration, 1.53% (9.61 mV) at (0, 25); estimate | sign-off ir |
+| DRC, LVS | no class beyond a stock block's | met | met | met | met | met | met | met | sign-off drc, lvs |
+| throughput | 544 Gb/s; 640 Gb/s in the grade; 544 Gb/s over a 20-cycle credit round trip in the deep-buffer derivative | 544.0 Gb/s | same RTL | 544 Gb/s | 544 Gb/s | 640 Gb/s (ten cells a cycle at 1 GHz) | 544 Gb/s | 544 Gb/s; 544 Gb/s over a long link | bench, `+test=workload`; sign-off goals |
+| idle latency | at most 8 cycles | 6 cycles | same RTL | 6 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench, `+test=latency` |
+| cells | 63,529 planned at 6 groups (`doc/plan.rst`, Sizing); 106,654 planned in the deep-buffer derivative, at most 200,000 | 63,529 synthesized, 74,420 placed | 74,480 placed | 63,743 synthesized from B1's RTL, 75,298 placed | 63,168 synthesized from B2's RTL (sign-off's count), 75,298 placed | 64,426 synthesized, 81,660 placed | A0's netlist (63,529), 78,571 placed | 106,654 synthesized (106,644 by sign-off's count, at most 200,000), 129,413 placed | sign-off size, placement |
+| power |  | 66.3 mW on the workload, 45.7 mW of it in the SRAMs (estimate) | 66.3 mW (estimate) | 66.3 mW (estimate) | 66.3 mW (estimate) | 75.9 mW at 1 GHz, 51.5 mW in the SRAMs (estimate) | 66.3 mW, 45.6 mW in the SRAMs (estimate) | 80.1 mW, 44.7 mW of it in the SRAMs (estimate) | sign-off power |
+| hold buffers | under 8% of cell area | 3,950 cells, 3.16% | 3,962 cells, 3.17% | 3,962 cells, 3.15% | 3,962 cells, 3.15% | 6,499 cells, 4.82% | 4,367 cells, 3.52% | 4,797 cells, 2.13% | `make measure`, `make eco-measure` |
+| ECO size | B0 and B1: at most 2,000 added or resized, 500 moved; B2: none, in metal alone from spare cells |  | 60 added and 27 resized (87), 17 moved, 172 nets rerouted | 820 added (116 patch, 660 spare) and 1 resized (821), 1 moved, 356 nets rerouted | no cell added, removed, resized or moved; 39 spare cells connected, 85 nets rerouted, masks V1 to M5 changed |  |  |  | sign-off frozen and goals |
+| register map | A0 and B0: `INFO` 0xA006; B1: `INFO` 0xB106 and `OPEN[o]` at 0x01 to 0x0A; B2: `INFO` 0xB206 and `OPEN[o]` bit `G`; deep-buffer derivative: `INFO` 0xD006, `SPACE[o]`, `LIMIT[o][g]` | `INFO` 0xA006 | same RTL | `INFO` 0xB106, `OPEN[0]` to `OPEN[9]` | `INFO` 0xB206, bit 6 of `OPEN[o]` for a full receiver | 0xA006 | 0xA006 | `INFO` 0xD006, `SPACE[o]` and `LIMIT[o][g]` | bench (B1 and B2: the patched benches) |
+| spare cells | B1 and the deep-buffer derivative: every point of the rows within 15 um of a group, under 1% of cell area; B2: what is left, by type |  |  | 60 groups of 11 cells, 68.2 um2 (0.63%), every point within 14.675 um | 39 of 660 used; farthest point from an unused cell of a type 14.6 (NOR2) to 35.6 um (BUFx2) |  |  | 96 groups of 11 cells, 109.2 um2 (0.57%), every point within 14.463 um | `make b1-spare-cells`, `make b2-spare-cells` |
 
 ![Routed layout of the 1 GHz grade](doc/images/aldhibah_rtr_1ghz.png)
 
@@ -111,6 +128,14 @@ compact-doc-picture`): A0's SRAM columns, port
 order and pin layers on a die of 171.612 x 115.290 um, with the crossbar and
 allocator in the middle.
 
+![Routed layout of the deep-buffer derivative](doc/images/aldhibah_rtr_deep.png)
+
+The deep-buffer derivative's routed layout (`make deep-final
+deep-doc-picture`) on a die of 242.838 x 162.540 um: two staggered columns of
+128-word SRAMs at each edge, pin edges towards the 12 um crossbar spine, each
+input's entry arrays between its SRAM and the middle, and the allocator at mid
+height.
+
 ## Status
 
 Closed: the specification and review table, model checking and the reference
@@ -137,8 +162,18 @@ recorded sign-off and run record, its views, M7 check and port timing, and
 its function checks, model tests at 6, 8 and 12 groups, elaboration at 8 and
 12 groups and the failing cases of the mask-layer and spare-cell scripts in
 CI, and release 1.4 of all six.
+The deep-buffer derivative (`eco/deep.patch`, applied after B1's and B2's):
+its plan, register map and review, its synthesis at full size with the count
+by unit, its constraints, floorplan, spare grid and pin table, its layout to
+GDS, its first whole sign-off with `--record` (SIGNOFF PASS), its drop at
+both bump registrations, its run record, and its RTL freeze at `7d06266`
+(`make deep-rtl-freeze`), with its function checks, model tests, elaboration
+at 128 entries, patch mutants and the floorplan check's failing case in CI.
 The RTL is frozen at commit `90cc008` (`doc/plan.rst`, RTL freeze); B1's
 changes stand in `eco/b1.patch` and B2's in `eco/b2.patch`.
+
+Open: the deep-buffer derivative's die-area goal in the locked limits, its
+closure and its release.
 
 Weaknesses that stay listed (none of them a failing check):
 - The equivalence job takes an unknown of the RTL as don't-care, because
@@ -189,6 +224,33 @@ Weaknesses that stay listed (none of them a failing check):
   read, as the specification places the access edge, so a design that
   delayed the group bits and bit `G` together by the same number of edges
   would pass it, as it would pass B1's.
+- One mutant of the deep-buffer derivative's patch is not caught: the reset
+  value of the allocator's receiver-full flag inverted. No run of the bench
+  can see it at the ports, by the argument listed with it in
+  `eco/deep_unobservable.txt`, and the sign-off's bench may not reach inside
+  the design, so the patch-mutant check passes with it listed. The argument
+  is not proved.
+- The derivative's whole sign-off (103 minutes) and its drop run did not run
+  alone: the derivative's bench work ran beside them, so their times are not
+  those of a quiet machine. Their peak memory is that of their own process
+  trees (29.3 GB for the whole run).
+- The derivative's spare groups leave every point of the rows within 14.463
+  um of a group against 15 um, 0.54 um in hand. Its outline comes from its
+  first netlist, 1,343 cells smaller than the one laid out, so it starts at
+  46.35% against the 46% planned.
+- The derivative's RTL is built and tested only at 128 entries: other values
+  of `BUFFER_ENTRIES` do not match the fixed `fakeregfile_128x64`, and its
+  free list and pointers assume a power of two.
+- The last whole CI run (`.ci/run` on a clean clone of `2242df3`, 120
+  minutes) passed 31 of 33 steps. `deep-check-function` failed on files that
+  a stopped earlier run had left in its output folder and passed alone on a
+  fresh clone; `deep-patch-mutants` found a survivor (a `SPACE` read with bit
+  0 stuck at 0), which the bench's range check has caught since, as the
+  patch-mutant check of that line shows. No whole CI run has been made on the
+  head (`runs/r17_deep.rst`, CI).
+- The derivative's path report (`make deep-path-report`, OpenROAD on the
+  sign-off's parasitics) reads the worst setup path at SS 6.4 ps worse than
+  the sign-off; the run record gives both.
 
 ## Building and testing
 
@@ -204,13 +266,18 @@ outline. For the compact derivative, which takes A0's netlist, it runs the
 placement and the floorplan check with the die window, and that check on A0's
 floorplan, which must fail. For revision B1 it applies the patch to copies in
 `build/b1`, runs the sign-off command's function checks on them, the patched
-model's tests, the mutants of every patched RTL line (about 15 minutes), and
+model's tests, the mutants of every patched RTL line (196, 8 at a time), and
 the spare-cell check on its test grid with its failing cases. For revision
 B2 it applies both patches to copies in `build/b2`, runs the function checks,
 the patched model's tests at 6, 8 and 12 groups, the elaboration of the
-patched RTL at 8 and 12 groups, the mutants of B2's patched RTL lines (about
-18 minutes), and the mask-layer comparison's cases. It prints one line with
-the count of passed and failed steps.
+patched RTL at 8 and 12 groups, the mutants of B2's patched RTL lines (93, 8 at a time), and the mask-layer comparison's cases. For the deep-buffer
+derivative it applies the three patches to copies in `build/deep`, runs the
+function checks, the patched model's tests, the elaboration at 128 entries,
+the mutants of the patched RTL lines (449 at 12 jobs, 61 minutes, with
+the one listed in `eco/deep_unobservable.txt`, and that list's failing
+case), the RTL freeze check with its failing case, and its floorplan check on
+A0's floorplan, which must fail.
+It prints one line with the count of passed and failed steps.
 
 | command | what it does |
 |---|---|
@@ -230,6 +297,11 @@ the count of passed and failed steps.
 | `make compact-TARGET` | TARGET (`place`, `final`, `layout-check`, `checks`, `measure`, `drop-floorplan`, `side-rows`, `routing-demand`, `congestion-map`, `clock-review`, ...) for the compact derivative, in `build/compact/`, from A0's netlist |
 | `make compact-registrations` | the compact's four sign-off configurations with the feed points of each bump registration, from its routed DEF |
 | `make signoff-compact-x25y0`, `-x0y25`, `-x25y25` | the compact's drop at the other three registrations (`signoff run ... --only ir`) |
+| `make deep-TARGET` | TARGET (`synth`, `synth-units`, `place`, `final`, `layout-check`, `measure`, `congestion-map`, `side-rows`, `routing-demand`, `drop-floorplan`, `doc-picture`, ...) for the deep-buffer derivative, in `build/deep/`, from its own netlist |
+| `make deep-check-function`, `make deep-model-test`, `make deep-elaborate`, `make deep-patch-mutants` | the derivative's function checks, the patched model's tests, the elaboration at 128 entries, and the mutants of its patched RTL lines |
+| `make deep-rtl-freeze`, `make deep-layout-check-broken` | the patched RTL against the hashes at its freeze (`make deep-rtl-freeze-broken` must fail), and the floorplan check on A0's floorplan, which must fail |
+| `make deep-spare-cells`, `make doc-pins-deep`, `make deep-path-report` | the derivative's spare map (`doc/spare_cells_deep.rst`), its pin table (`doc/pins_deep.rst`), and its worst paths by class at SS and FF on a sign-off run's parasitics |
+| `make deep-registrations`, `make signoff-deep`, `make signoff-deep-x0y25` | the derivative's sign-off configurations for its two bump registrations, its whole sign-off, and its drop at the second registration |
 | `make signoff` | A0, B0, B1, B2, the grade and the compact derivative from synthesis to GDS, the six whole sign-off runs, the compact's three drop runs and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
 | `make sdc`, `make sdc-check` | each configuration's SDCs from `constraints/templates/` and `constraints/grades.toml`, and the check that the committed ones match |
 | `make outline-check-1ghz` | the grade keeps A0's die, rows, pins, SRAMs, blockages and supply wiring (`make outline-check-broken` must fail) |
@@ -258,12 +330,12 @@ every generated file and is never committed.
 | `tb/` | the self-checking testbench, and the SRAM's simulation model in `tb/models/` |
 | `model/` | the Python reference model and its tests, and the Murphi models in `model/murphi/` |
 | `tests/` | test inputs written by the project (`tests/cases/`) and netlist benches (`tests/netlist/`) |
-| `constraints/` | SDC of the modes `func` and `shift` for A0 and B0, for the grade in `constraints/1ghz/` and for the compact derivative in `constraints/compact/`, generated from `templates/` and `grades.toml` |
-| `designs/` | the design descriptions of B1, B2, the grade and the compact derivative for the sign-off command (A0's is `design.json`) |
+| `constraints/` | SDC of the modes `func` and `shift` for A0 and B0, for the grade in `constraints/1ghz/` and for the compact derivative in `constraints/compact/` and for the deep-buffer derivative in `constraints/deep/`, generated from `templates/` and `grades.toml` |
+| `designs/` | the design descriptions of B1, B2, the grade, the compact derivative and the deep-buffer derivative for the sign-off command (A0's is `design.json`) |
 | `flow/` | layout configuration and hooks: floorplan, pins, SRAMs, power grid, M7 reservation, scan, clock tree, routing |
-| `eco/` | revision B0's ECO script and constraints, revision B1's patch (`b1.patch`), the change in gates and the ECO's stages, and revision B2's patch (`b2.patch`) and the stages of its change in metal alone |
+| `eco/` | revision B0's ECO script and constraints, revision B1's patch (`b1.patch`), the change in gates and the ECO's stages, revision B2's patch (`b2.patch`) and the stages of its change in metal alone, and the deep-buffer derivative's patch (`deep.patch`), its RTL freeze list and its listed unobservable mutant |
 | `scripts/` | the project's own checks and reports |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations, locked limits and open items; the compact's common part and its other registrations in `signoff/compact/` |
-| `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes with the pin tables (`pins.rst` and `pins_compact.rst`, generated by `make doc-pins` and `make doc-pins-compact`) and the port timing (`port_timing.rst`, generated by `make doc-port-timing`) |
+| `signoff/` | sign-off configurations, locked limits and open items; the compact's common part and its other registrations in `signoff/compact/`, the deep-buffer derivative's in `signoff/deep/` |
+| `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes with the pin tables (`pins.rst`, `pins_compact.rst` and `pins_deep.rst`, generated by `make doc-pins`, `make doc-pins-compact` and `make doc-pins-deep`), the spare maps and the port timing (`port_timing.rst`, generated by `make doc-port-timing`) |
 | `runs/` | run table and run records |
