@@ -154,7 +154,9 @@ within the same ``clk_core`` cycle, so that edge 1 after the release is the
 same edge everywhere. Every sender, endpoints included, counts the first
 accepting edge from that edge, and the fabric's reset meets the minimum low
 time of the interface specification (Resets). ``rst_csr_n`` belongs to the
-register bus and may be asserted for one tile alone.
+register bus and may be asserted for one tile alone. After power-up and after
+the shift mode every register holds an arbitrary value, so both resets are
+needed before traffic or register accesses.
 
 
 M7 buses over the tile

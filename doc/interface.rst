@@ -904,7 +904,11 @@ Resets
 
 Each reset is asserted asynchronously, released through a two-flop
 synchronizer on its own clock, and then acts on the logic at clock edges. Both
-clocks must run while either reset is low.
+clocks must run while either reset is low. Either clock may stop while both
+resets are high (``clk_core`` only for the whole fabric, since it is one clock
+for all tiles). Nothing is lost, and an access in flight completes once, with
+its data, after both clocks run again; the table of handshake timing (Register
+port) holds while both clocks run.
 
 .. list-table::
    :header-rows: 1
@@ -960,7 +964,12 @@ A register access meets a core reset in one of three ways:
    * - state at the core reset
      - outcome
    * - the core has not made the access
-     - the access waits and is made after the reset ends, on the reset values
+     - the access waits and is made after the reset ends, on the reset values:
+       at the fifth rising ``clk_core`` edge after ``rst_core_n`` rises in a
+       simulation without delays, at the seventh at the latest in silicon (the
+       two edges of the first transfer's margin), and ``csr_ack`` rises at the
+       third or fourth rising ``clk_csr`` edge after the release in such a
+       simulation and at the fifth at the latest
    * - the core has made the access, and the ``clk_csr`` side sees the
        acknowledge
      - ``csr_ack`` rises with the value read before the reset (the core's
@@ -974,10 +983,14 @@ A register access meets a core reset in one of three ways:
 The requester cannot tell the last two apart, so tables and limits must be
 written again after every core reset.
 
-A request that is high when the ``clk_csr`` side leaves reset is taken as a new
-access, so a requester lowers ``csr_req`` while ``rst_csr_n`` is low unless it
-wants the access repeated. A request raised in the first ``clk_csr`` cycle after
-``rst_csr_n`` rises is taken once the side leaves reset and completes normally.
+The ``clk_csr`` side leaves reset at the third rising ``clk_csr`` edge after
+``rst_csr_n`` rises (the fourth if its synchronizer resolves late) and takes a
+request from that edge; for a request held through the release ``csr_ack``
+rises at the seventh edge in a simulation without delays. A request that is
+high when the side leaves reset is taken as a new access, so a requester lowers
+``csr_req`` while ``rst_csr_n`` is low unless it wants the access repeated. A
+request raised in the first ``clk_csr`` cycle after ``rst_csr_n`` rises is taken
+once the side leaves reset and completes normally.
 
 **Resets in a fabric.** All tiles and endpoints of a connected fabric must be
 held in core reset together and released together. A tile reset alone loses
@@ -996,9 +1009,10 @@ Modes and scan
 In operation (the ``func`` mode) ``scan_en`` must be 0. In the ``shift`` mode
 ``scan_en`` is 1, both clocks run at 100 MHz, and the eight chains shift from
 ``scan_in[k]`` to ``scan_out[k]``. The cell, credit and register ports carry no
-meaning in that mode, and a core reset is needed before traffic resumes. The
-RTL drives ``scan_out`` to 0 and does not read ``scan_in``. The chains are
-inserted after synthesis.
+meaning in that mode. After power-up and after the shift mode every register
+holds an arbitrary value, so both resets are needed before traffic or register
+accesses. The RTL drives ``scan_out`` to 0 and does not read ``scan_in``. The
+chains are inserted after synthesis.
 
 The outputs that carry control are ``cell_out_valid``, ``credit_out_valid``
 and ``csr_ack``. They are never unknown from the edge at which their reset

@@ -636,7 +636,8 @@ and femtofarads, with the clock names equal to the port names.
      - 4 ns input and output delay, minimum 0
      - 30% of the period
    * - scan ports
-     - 30% of each clock's period against both clocks
+     - ``scan_en`` and chains 0 to 6 against ``clk_core`` (353 ps), chain 7
+       against ``clk_csr`` (2.4 ns): 30% of the period, minimum 0
      - 30% of the period
    * - crossings and raw resets
      - ``set_max_delay`` of 1176.5 ps without clock latency, no hold check
