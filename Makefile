@@ -541,6 +541,25 @@ check-design-1ghz:
 clean:
 	rm -rf $(BUILD)/*
 
+# scan flush through every chain and the four-state check after reset on B0's, B1's and B2's own final
+# netlists, each with its failing case on the same netlist. The chain order is traced in the revision's
+# netlist and must be A0's, which its ECO keeps; B1 and B2 are also checked after reset on their own
+# synthesized netlists (B0's is A0's)
+REVISION_CHECKS := scan-flush scan-flush-broken scan-trace-broken xcheck xcheck-broken
+REVISION_CHECK_VARS = CHECK_NETLIST=$(1)/6_final.v CHECKS_DIR=$(2) SCAN_CHAINS=$(2)/scan_chains_traced.txt \
+    XCHECK_NETLISTS="$(3) $(1)/6_final.v" XCHECK_FAULT_NETLIST=$(1)/6_final.v
+.PHONY: b0-checks b1-checks b2-checks
+b0-checks:
+	$(MAKE) --no-print-directory $(REVISION_CHECKS) $(call REVISION_CHECK_VARS,$(ECO_RESULTS),$(ECO_WORK)/checks,)
+
+b1-checks:
+	$(MAKE) --no-print-directory $(REVISION_CHECKS) \
+	    $(call REVISION_CHECK_VARS,$(B1_RESULTS),$(B1_DIR)/checks,$(B1_SYNTH_DIR)/$(TOP).v)
+
+b2-checks:
+	$(MAKE) --no-print-directory $(REVISION_CHECKS) \
+	    $(call REVISION_CHECK_VARS,$(B2_RESULTS),$(B2_DIR)/checks,$(B2_SYNTH_DIR)/$(TOP).v)
+
 # release: A0, B0, B1 and B2 (the ECOs included), the 1 GHz grade and the compact derivative rebuilt to GDS,
 # the six whole sign-offs, the compact's drop at its other three bump registrations and the project's own
 # checks; every step runs, and the summary line counts them. SIGNOFF_FLAGS=--release for a release run. A
@@ -564,10 +583,10 @@ SIGNOFF_RUNS := signoff-a0 signoff-1ghz signoff-b0 signoff-compact signoff-b1 si
 # so that two runs waiting for one place never both take it
 SIGNOFF_START_MIN := 0 0 45 46 47 48 100 100 100
 SIGNOFF_CAP := 9 9 9 3 2 2 3 3 3
-SIGNOFF_STEPS := sdc-check layout-check checks eco-measure supply-check supply-check-broken \
+SIGNOFF_STEPS := sdc-check layout-check checks eco-measure b0-checks supply-check supply-check-broken \
     1ghz-layout-check 1ghz-checks outline-check-1ghz outline-check-broken compact-layout-check compact-checks \
-    b1-measure b1-supply-check b1-spare-cells spare-cells-cases b1-model-test b1-patch-mutants \
-    b2-measure b2-supply-check b2-spare-cells b2-mask-layers mask-layers-cases b2-model-test b2-elaborate \
+    b1-measure b1-checks b1-supply-check b1-spare-cells spare-cells-cases b1-model-test b1-patch-mutants \
+    b2-measure b2-checks b2-supply-check b2-spare-cells b2-mask-layers mask-layers-cases b2-model-test b2-elaborate \
     b2-patch-mutants \
     views-a0 views-b0 views-b1 views-b2 views-1ghz views-compact views-compare-broken \
     m7-check-a0 m7-check-b0 m7-check-b1 m7-check-b2 m7-check-1ghz m7-check-compact m7-check-broken \

@@ -15,6 +15,10 @@ PLACED_NETLIST := $(CHECKS_DIR)/placed.v
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 CHECK_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
 SCAN_CHAINS := $(FLOW_RESULTS)/scan_chains.txt
+# a revision's chain order traced in its own netlist (scripts/scan_trace.py), which must be the order of the
+# chain file that the layout was stitched by; a revision's checks give it as SCAN_CHAINS
+TRACED_CHAINS := $(CHECKS_DIR)/scan_chains_traced.txt
+CHAIN_REFERENCE ?= $(FLOW_RESULTS)/scan_chains.txt
 
 # planted faults: the scan inputs of two registers in the middle of chains 1 and 4 swap nets,
 # and the core reset synchronizer's second stage loses its reset
@@ -32,7 +36,7 @@ MEASURE = python3 scripts/measure_layout.py $(1) --lef $(CHECK_LEFS)
 MEASURE_OPTIONS ?=
 CLOCK_REPORT := $(CHECKS_DIR)/clocks.txt
 
-.PHONY: scan-flush scan-flush-broken xcheck xcheck-broken measure measure-clocks measure-cases checks
+.PHONY: scan-flush scan-flush-broken scan-trace-broken xcheck xcheck-broken measure measure-clocks measure-cases checks
 
 checks: scan-flush scan-flush-broken xcheck xcheck-broken measure measure-cases
 
@@ -61,10 +65,30 @@ scan-flush-broken: $(CHECK_NETLIST) $(CELL_WRAPPERS) $(SCAN_CHAINS)
 	grep -q 'chains failed' $(CHECKS_DIR)/scan_broken.log
 	@echo "scan-flush-broken: the crossed chains are found"
 
+$(TRACED_CHAINS): $(CHECK_NETLIST) scripts/scan_trace.py
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/scan_trace.py $(CHECK_NETLIST) --out $@.new --reference $(CHAIN_REFERENCE) \
+	    > $(CHECKS_DIR)/scan_trace.txt || { cat $(CHECKS_DIR)/scan_trace.txt; exit 1; }
+	tail -n 1 $(CHECKS_DIR)/scan_trace.txt
+	mv $@.new $@
+
+# the trace must fail on a copy of the netlist with two chains crossed
+scan-trace-broken: $(CHECK_NETLIST) $(CHAIN_REFERENCE)
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/netlist_fault.py $(CHECK_NETLIST) $(CHECKS_DIR)/scan_trace_broken.v --chains $(CHAIN_REFERENCE) $(SCAN_FAULT)
+	! python3 scripts/scan_trace.py $(CHECKS_DIR)/scan_trace_broken.v --out $(CHECKS_DIR)/scan_trace_broken.list \
+	    --reference $(CHAIN_REFERENCE) > $(CHECKS_DIR)/scan_trace_broken.txt
+	grep '^FAIL' $(CHECKS_DIR)/scan_trace_broken.txt
+	grep -qx 'FAIL chain 1: scan_out\[1\] leads back to scan_in\[4\]' $(CHECKS_DIR)/scan_trace_broken.txt
+	grep -qx 'FAIL chain 4: scan_out\[4\] leads back to scan_in\[1\]' $(CHECKS_DIR)/scan_trace_broken.txt
+	@echo "scan-trace-broken: the crossed chains are found"
+
 # no unknown control output after reset, on the synthesized netlist and the layout's
 # a check takes the synthesized netlist as it stands, and starts synthesis only where there is none
 XCHECK_NETLISTS ?= $(SYNTH_NETLIST) $(CHECK_NETLIST)
 SYNTH_IF_MISSING := $(if $(wildcard $(SYNTH_NETLIST)),,synth)
+# the netlist that the failing case cuts; a revision's checks cut its final netlist
+XCHECK_FAULT_NETLIST ?= $(SYNTH_NETLIST)
 
 xcheck: $(CHECK_NETLIST) $(CELL_WRAPPERS) $(SYNTH_IF_MISSING)
 	for netlist in $(XCHECK_NETLISTS); do \
@@ -76,7 +100,7 @@ xcheck: $(CHECK_NETLIST) $(CELL_WRAPPERS) $(SYNTH_IF_MISSING)
 	done
 
 xcheck-broken: $(CELL_WRAPPERS) $(SYNTH_IF_MISSING)
-	python3 scripts/netlist_fault.py $(SYNTH_NETLIST) $(CHECKS_DIR)/reset_cut.v $(RESET_FAULT)
+	python3 scripts/netlist_fault.py $(XCHECK_FAULT_NETLIST) $(CHECKS_DIR)/reset_cut.v $(RESET_FAULT)
 	! $(POPPY_SIM) --top reset_x_tb $(SIM_MODELS) $(CHECKS_DIR)/reset_cut.v tests/netlist/reset_x_tb.sv \
 	    > $(CHECKS_DIR)/xcheck_broken.log 2>&1
 	grep -m 4 'reset x' $(CHECKS_DIR)/xcheck_broken.log
