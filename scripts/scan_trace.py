@@ -61,8 +61,9 @@ def read_netlist(path):
     return instances, drivers
 
 
-def link_source(net, instances, drivers):
-    """Follows a net back through buffers and inverters: (register or port, inversions, cells passed)."""
+def link_source(net, instances, drivers, cells=None):
+    """Follows a net back through buffers and inverters: (register or port, inversions, cells passed).
+    The names and masters of the cells passed are added to cells where it is given."""
     inversions = 0
     passed = 0
     while True:
@@ -80,6 +81,8 @@ def link_source(net, instances, drivers):
                 net = pins.get(input_pin, "")
                 inversions += inverts
                 passed += 1
+                if cells is not None:
+                    cells.append(f"{name}:{master}")
                 break
         else:
             raise ValueError(f"net {net} is driven by {name} ({master}, pin {pin}), not a buffer, inverter or scan register")
@@ -107,19 +110,24 @@ def trace(instances, drivers):
     chains = {}
     problems = []
     buffered = [0, 0]
+    links = []
     for chain in range(CHAINS):
         registers = []
         clocks = set()
         net = f"scan_out[{chain}]"
+        sink = net
         if net not in drivers and not re.fullmatch(r"scan_in\[\d+\]", net):
             problems.append(f"chain {chain}: scan_out[{chain}] has no driver")
             continue
         seen = set()
         try:
             while True:
-                (kind, value), inversions, passed = link_source(net, instances, drivers)
+                cells = []
+                (kind, value), inversions, passed = link_source(net, instances, drivers, cells)
                 buffered[0] += passed > 0
                 buffered[1] += passed
+                source = value if kind == "register" else f"scan_in[{value}]"
+                links.append(f"chain {chain} {source} -> {sink}: {' '.join(cells) or 'direct'}")
                 if inversions % 2:
                     problems.append(f"chain {chain}: the link into position {len(registers)} from the end inverts")
                 if kind == "port":
@@ -133,11 +141,12 @@ def trace(instances, drivers):
                 registers.append(value)
                 clocks.add(clock_of(value, instances, drivers))
                 net = instances[value][1].get("SI", "")
+                sink = value
         except ValueError as error:
             problems.append(f"chain {chain}: {error}")
         registers.reverse()
         chains[chain] = (registers, sorted(clocks))
-    return chains, problems, buffered
+    return chains, problems, buffered, links
 
 
 def read_reference(path):
@@ -167,10 +176,11 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--out", required=True, help="chain file to write")
     parser.add_argument("--reference", help="chain file whose order the trace must give")
+    parser.add_argument("--links", help="file to write each link with the cells it passes, for comparing netlists")
     args = parser.parse_args()
 
     instances, drivers = read_netlist(args.netlist)
-    chains, problems, buffered = trace(instances, drivers)
+    chains, problems, buffered, links = trace(instances, drivers)
     scanned = sum(1 for master, _ in instances.values() if SCAN_REGISTER.match(master))
     listed = sum(len(registers) for registers, _ in chains.values())
     if listed != scanned:
@@ -186,6 +196,11 @@ def main():
             out.write(f"chain {chain} {clocks[0] if clocks else 'none'} {len(registers)}\n")
             for name in registers:
                 out.write(escaped(name) + "\n")
+
+    if args.links:
+        with open(args.links, "w") as out:
+            out.write(f"# each scan link with the buffers and inverters it passes, in {args.netlist}\n")
+            out.write("\n".join(sorted(links)) + "\n")
 
     if args.reference:
         reference = read_reference(args.reference)

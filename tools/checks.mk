@@ -68,7 +68,7 @@ scan-flush-broken: $(CHECK_NETLIST) $(CELL_WRAPPERS) $(SCAN_CHAINS)
 $(TRACED_CHAINS): $(CHECK_NETLIST) scripts/scan_trace.py
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/scan_trace.py $(CHECK_NETLIST) --out $@.new --reference $(CHAIN_REFERENCE) \
-	    > $(CHECKS_DIR)/scan_trace.txt || { cat $(CHECKS_DIR)/scan_trace.txt; exit 1; }
+	    --links $(CHECKS_DIR)/scan_links.txt > $(CHECKS_DIR)/scan_trace.txt || { cat $(CHECKS_DIR)/scan_trace.txt; exit 1; }
 	tail -n 1 $(CHECKS_DIR)/scan_trace.txt
 	mv $@.new $@
 
