@@ -218,6 +218,22 @@ Area is standard-cell area without the SRAMs (2,341 um2 for the ten).
      - 0 (deck)
      - 18,999
      - ``r17_deep.rst``
+   * - 18
+     - ``e46d91d``
+     - scan flush and reset check with their failing cases on B0's, B1's and
+       B2's own netlists, chains traced in A0's order; ``make signoff`` (not a
+       release) on a fresh clone: six whole runs SIGNOFF PASS, three drop runs
+       passed, 48 of 50 own steps (B1's and B2's model tests lacked
+       ``pytest``, and passed once it was installed)
+     - +198.1 (A0), +198.0 (B0), +191.3 (B1), +191.2 (B2), +76.3 (grade),
+       +200.5 (compact)
+     - 0
+     - +8.0 (A0), +4.7 (B0), +4.7 (B1), +4.7 (B2), +5.2 (grade), +7.2
+       (compact)
+     - 0
+     - 0 (deck)
+     - 10,740, 10,745, 10,826, 10,826, 11,399 and 11,074
+     - ``r18_revision_scan_checks.rst``
 
 ``signoff.csv`` holds the figures that run 06 recorded for A0
 (``aldhibah_rtr``), run 07 for B0 (``aldhibah_rtr_b0``), run 09 for the

@@ -136,3 +136,24 @@ measures of B0 (``make eco-measure``) give 3,962 hold buffers, 3.17% of the
 cell area, an SLVT share of 1.55% and 55.91% of the M7 tracks free. The views
 of B0 differ from the routed database by 0.37 ps at most at the port pair,
 and the M7 check finds all 992 reserved tracks open in its abstract.
+
+Scan flush and reset check on B0's netlist
+------------------------------------------
+
+``make b0-checks`` (run 18, at ``e46d91d``) runs the scan flush through every
+chain and the four-state check after reset on B0's final netlist, with the
+chain order traced in that netlist (``scripts/scan_trace.py``). The trace gives
+A0's order for all eight chains, 13,969 registers; 645 links pass 767 buffers.
+The trace run by hand on A0's final netlist gives 628 and 750, and the two link
+lists (``scan_links.txt``, written since ``0adc262``) differ in 17 links, to
+each of which the ECO added one buffer: 10 of its hold buffers (``eco_hold``)
+and 7 of its transition repair's (``load_slew``). Every chain shifted 112 bits
+through its 1,991 or 1,992 registers (chain 7: 28), and ``cell_out_valid``,
+``credit_out_valid`` and ``csr_ack`` were known after reset, with ``INFO`` read
+as 0xA006. Each check failed on its bad copy of B0's final netlist: with the
+scan inputs of register 1,000 of chains 1 and 4 swapped, the flush found
+``scan_out[1]`` carrying ``scan_in[4]``'s pattern and ``scan_out[4]`` the
+inverse of ``scan_in[1]``'s, and the trace each chain leading back to the
+other's input; with the core reset synchronizer's second stage cut from its
+reset, the four-state check counted 7,986 samples of an unknown control output
+and 6 register accesses stuck.

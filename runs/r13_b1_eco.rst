@@ -279,6 +279,31 @@ in ``func``, 0.56 ps in ``shift``), ``make m7-check-b1`` finds the 992 reserved
 tracks open in the abstract with 0 violations, and ``make port-timing-b1``
 gives B1's rows in ``doc/port_timing.rst``, equal to B0's.
 
+Scan flush and reset check on B1's netlist
+------------------------------------------
+
+``make b1-checks`` (run 18, at ``e46d91d``) runs the scan flush through every
+chain and the four-state check after reset on B1's final netlist, and the
+four-state check also on B1's synthesized netlist, with the chain order traced
+in the final netlist (``scripts/scan_trace.py``). The trace gives A0's order
+for all eight chains, 13,969 registers; 647 links pass 769 buffers, two more
+than in B0. B0's and B1's link lists (``scan_links.txt``, written since
+``0adc262``) differ in two links of chain 7: those from
+``u_csr.held_address[3]`` to ``held_address[2]`` and from ``held_address[0]``
+to ``held_address[4]`` now pass the ECO's repair buffers ``load_slew12919``
+(BUFx2) and ``load_slew12914`` (BUFx3). The new loads on the QN nets of the
+allocator's flags, the request synchronizer and ``access_done``, and the
+reconnected D pins of ``read_low[5:0]``, left every chain whole: each shifted
+112 bits through its 1,991 or 1,992 registers (chain 7: 28).
+``cell_out_valid``, ``credit_out_valid`` and ``csr_ack`` were known after reset
+in both netlists, with ``INFO`` read as 0xB106. Each check failed on its bad
+copy of B1's final netlist: with the scan inputs of register 1,000 of chains 1
+and 4 swapped, the flush found ``scan_out[1]`` carrying ``scan_in[4]``'s
+pattern and ``scan_out[4]`` the inverse of ``scan_in[1]``'s, and the trace each
+chain leading back to the other's input; with the core reset synchronizer's
+second stage cut from its reset, the four-state check counted 7,986 samples of
+an unknown control output and 6 register accesses stuck.
+
 Not checked
 -----------
 

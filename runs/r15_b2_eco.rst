@@ -326,6 +326,28 @@ ps in ``shift``), ``make m7-check-b2`` finds the 992 reserved tracks open in
 the abstract with 0 clashes, and ``make port-timing-b2`` gives B2's rows in
 ``doc/port_timing.rst``, equal to B1's.
 
+Scan flush and reset check on B2's netlist
+------------------------------------------
+
+``make b2-checks`` (run 18, at ``e46d91d``) runs the scan flush through every
+chain and the four-state check after reset on B2's final netlist, and the
+four-state check also on B2's synthesized netlist, with the chain order traced
+in the final netlist (``scripts/scan_trace.py``). The trace gives A0's order
+for all eight chains, 13,969 registers, and B1's and B2's link lists
+(``scan_links.txt``, written since ``0adc262``) are equal, 647 links passing
+769 buffers: the spare inverters on the QN nets of the ten ``in_flight[6]``
+registers are side loads of their links, and the reconnected D pin of
+``read_low[6]`` is off the chains. Every chain shifted 112 bits through its
+1,991 or 1,992 registers (chain 7: 28), and ``cell_out_valid``,
+``credit_out_valid`` and ``csr_ack`` were known after reset in both netlists,
+with ``INFO`` read as 0xB206. Each check failed on its bad copy of B2's final
+netlist: with the scan inputs of register 1,000 of chains 1 and 4 swapped, the
+flush found ``scan_out[1]`` carrying ``scan_in[4]``'s pattern and
+``scan_out[4]`` the inverse of ``scan_in[1]``'s, and the trace each chain
+leading back to the other's input; with the core reset synchronizer's second
+stage cut from its reset, the four-state check counted 7,986 samples of an
+unknown control output and 6 register accesses stuck.
+
 Not checked
 -----------
 

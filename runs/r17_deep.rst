@@ -478,7 +478,9 @@ earlier run of ``.ci/run`` in the same folder, stopped moments before, had
 written there; run alone on a fresh clone of the same commit it passed (see
 Function). ``deep-patch-mutants`` failed on the survivor above, which the
 range check now catches. The B1 and B2 patch mutants took 17.7 and 18.2
-minutes at 8 jobs. No whole CI run has been made on the head.
+minutes at 8 jobs. No whole CI run was made on the head before it landed;
+CI's run of the landed head, ``f1a440e``, passed in 6,811 seconds (114
+minutes).
 
 Fault checks
 ------------

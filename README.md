@@ -68,6 +68,20 @@ recorded runs (`runs/r06_recorded_signoff_head.rst`, `runs/r07_b0_eco.rst`
 and the four above), which the release run's record checks found within 2%;
 `runs/signoff.csv` holds them. No item stands in a pending list.
 
+Since commit `e46d91d`, `make signoff` also runs the scan flush through
+every chain and the four-state check after reset, each with its failing case,
+on B0's, B1's and B2's own final netlists (`make b0-checks`, `b1-checks` and
+`b2-checks`), with each revision's chain order traced in its netlist and held
+to A0's: 50 own steps. One run of `make signoff`, not a release, on a fresh
+clone of `e46d91d` (`runs/r18_revision_scan_checks.rst`, 134 minutes) rebuilt
+the six designs with release 1.4's DEFs byte for byte, passed the three new
+steps on all three revisions and 45 of the other 47, and ended with the six
+whole runs in SIGNOFF PASS and the three drop runs with `ir` passed. The two
+steps that failed, B1's and B2's model tests, found no `pytest` on the new
+machine (`.ci/run` installs it, `make signoff` does not); installed, both
+passed on the same build. Peak memory in use on the machine was 33.5 GB of
+47 GB.
+
 The deep-buffer derivative's column is not part of the release. Its figures
 are those of its first full pass (`runs/r17_deep.rst`): a whole
 `signoff run --record` on a clean checkout of commit `bacbc47`, SIGNOFF PASS
@@ -91,6 +105,7 @@ DEFs byte for byte.
 | pins | ports 0-4 west, 5-9 east in port order; register port, clocks and scan south; A0's in the grade | met | frozen | frozen | frozen | equal to A0's | A0's edges, order and layers, bands of 23.058 um | A0's edges, order and layers, bands of 32.508 um | `make layout-check`, sign-off frozen, `make outline-check-1ghz` |
 | routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | 55.94% of M7 free, reserved tracks open in the abstract | 55.91% free, open | 55.87% free, open | 55.87% free, open; new wires on M2 to M4, M5 at two port pins | 55.54% free, open | 53.33% free, open | 52.76% free | sign-off routing, `make measure`, `make m7-check-a0`/`-b0`/`-1ghz` |
 | static IR drop | 3% a rail (18.9 mV); 2.5 mW per SRAM, 2.95 mW in the grade; the compact at four bump registrations, the deep-buffer derivative at two | 2.07% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.36% (14.9 mV), estimate | 2.40% (15.1 mV) at A0's registration; 1.75%, 2.37%, 1.76% at the other three; estimate | 1.42% (8.96 mV) at A0's registration, 1.53% (9.61 mV) at (0, 25); estimate | sign-off ir |
+| scan flush, reset check | every chain shifts through; no control output unknown after reset | passed (`make checks`) | passed on B0's final netlist, chains in A0's order (`make b0-checks`, run 18) | passed on B1's synthesized and final netlists, chains in A0's order (`make b1-checks`, run 18) | passed on B2's synthesized and final netlists, chains in A0's order (`make b2-checks`, run 18) | passed (`make 1ghz-checks`) | passed (`make compact-checks`) | not run | own checks in `make signoff` |
 | DRC, LVS | no class beyond a stock block's | met | met | met | met | met | met | met | sign-off drc, lvs |
 | throughput | 544 Gb/s; 640 Gb/s in the grade; 544 Gb/s over a 20-cycle credit round trip in the deep-buffer derivative | 544.0 Gb/s | same RTL | 544 Gb/s | 544 Gb/s | 640 Gb/s (ten cells a cycle at 1 GHz) | 544 Gb/s | 544 Gb/s; 544 Gb/s over a long link | bench, `+test=workload`; sign-off goals |
 | idle latency | at most 8 cycles | 6 cycles | same RTL | 6 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench, `+test=latency` |
@@ -196,8 +211,9 @@ Weaknesses that stay listed (none of them a failing check):
 - The port timing is measured with ideal edges at the ports, as the timing
   models are written; the level above adds its own drivers.
 - The release schedule keeps at most two whole runs at once by rule, from
-  release 1.3's memory failure; release 1.4's run did not sample memory, so
-  the headroom that two runs leave is not measured.
+  release 1.3's memory failure. Run 18, on that schedule, peaked at 33.5 GB
+  in use of 47 GB (sampled every 30 s), with two whole runs and a drop run
+  under way; memory was not sampled in release 1.4's run.
 - The compact derivative's bump registrations are analysed at offsets of
   exactly 0 and 25 um; with the planned array step a tile sees them within
   0.2 um, which was not analysed. The drop analysis at the floorplan that
@@ -241,13 +257,8 @@ Weaknesses that stay listed (none of them a failing check):
 - The derivative's RTL is built and tested only at 128 entries: other values
   of `BUFFER_ENTRIES` do not match the fixed `fakeregfile_128x64`, and its
   free list and pointers assume a power of two.
-- The last whole CI run (`.ci/run` on a clean clone of `2242df3`, 120
-  minutes) passed 31 of 33 steps. `deep-check-function` failed on files that
-  a stopped earlier run had left in its output folder and passed alone on a
-  fresh clone; `deep-patch-mutants` found a survivor (a `SPACE` read with bit
-  0 stuck at 0), which the bench's range check has caught since, as the
-  patch-mutant check of that line shows. No whole CI run has been made on the
-  head (`runs/r17_deep.rst`, CI).
+- The deep-buffer derivative's scan flush and reset check (`make
+  deep-checks`) have not been run on its netlists.
 - The derivative's path report (`make deep-path-report`, OpenROAD on the
   sign-off's parasitics) reads the worst setup path at SS 6.4 ps worse than
   the sign-off; the run record gives both.
@@ -277,7 +288,10 @@ the mutants of the patched RTL lines (449 at 12 jobs, 61 minutes, with
 the one listed in `eco/deep_unobservable.txt`, and that list's failing
 case), the RTL freeze check with its failing case, and its floorplan check on
 A0's floorplan, which must fail.
-It prints one line with the count of passed and failed steps.
+It prints one line with the count of passed and failed steps. CI's last
+run, of commit `f1a440e`, passed in 114 minutes; the commits since change
+`make signoff`, its scripts and the documents, and the steps of `make ci`
+that read them (`checks`) passed when run alone.
 
 | command | what it does |
 |---|---|
@@ -315,10 +329,12 @@ It prints one line with the count of passed and failed steps.
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 | `make model-test` | the reference model's tests |
 | `make checks` | scan flush, unknown outputs after reset, layout measures, each with its failing case |
+| `make b0-checks`, `make b1-checks`, `make b2-checks` | scan flush and unknown outputs after reset on the revision's own netlists, with its chain order traced (`scripts/scan_trace.py`) and held to A0's, each with its failing case on the revision's final netlist |
 
 The project needs these installed tools: the sign-off command `signoff`,
 OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator, Yosys and
-KLayout, and the team's synthesis, layout, simulation and equivalence tools,
+KLayout, Python's `pytest` for the model tests (`.ci/run` installs it;
+`python3 -m pip install pytest` before `make signoff` on a new machine), and the team's synthesis, layout, simulation and equivalence tools,
 whose versions and steps are listed in `tools/README.rst`. `build/` holds
 every generated file and is never committed.
 
