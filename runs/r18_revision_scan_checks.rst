@@ -183,6 +183,16 @@ working tree at 17:37. The machine's memory in use (total less available),
 sampled every 30 seconds, peaked at 33.5 GB of 47 GB at 17:04, with B1's and
 B2's whole runs and the first drop run under way.
 
+CI
+--
+
+``.ci/run`` was run on a clean clone of ``5905ca6`` with an empty ``HOME``,
+from 17:43 to 18:50 (67 minutes): 33 of 33 steps passed. The patch mutants
+gave B1 196 (146 caught, 49 with an unchanged model, 1 proved equivalent, 9.6
+minutes at 8 jobs), B2 93 (82 caught, 11 with an unchanged model, 8.5
+minutes) and the deep-buffer derivative 449 (443 caught, 5 with an unchanged
+model, 1 listed as unobservable, 32.7 minutes at 12 jobs), none surviving.
+
 Not checked
 -----------
 

@@ -184,6 +184,8 @@ GDS, its first whole sign-off with `--record` (SIGNOFF PASS), its drop at
 both bump registrations, its run record, and its RTL freeze at `7d06266`
 (`make deep-rtl-freeze`), with its function checks, model tests, elaboration
 at 128 entries, patch mutants and the floorplan check's failing case in CI.
+The scan flush and reset check, with their failing cases, on B0's, B1's and
+B2's own netlists as steps of `make signoff` (run 18).
 The RTL is frozen at commit `90cc008` (`doc/plan.rst`, RTL freeze); B1's
 changes stand in `eco/b1.patch` and B2's in `eco/b2.patch`.
 
@@ -284,14 +286,13 @@ the patched model's tests at 6, 8 and 12 groups, the elaboration of the
 patched RTL at 8 and 12 groups, the mutants of B2's patched RTL lines (93, 8 at a time), and the mask-layer comparison's cases. For the deep-buffer
 derivative it applies the three patches to copies in `build/deep`, runs the
 function checks, the patched model's tests, the elaboration at 128 entries,
-the mutants of the patched RTL lines (449 at 12 jobs, 61 minutes, with
+the mutants of the patched RTL lines (449 at 12 jobs, 33 minutes, with
 the one listed in `eco/deep_unobservable.txt`, and that list's failing
 case), the RTL freeze check with its failing case, and its floorplan check on
 A0's floorplan, which must fail.
-It prints one line with the count of passed and failed steps. CI's last
-run, of commit `f1a440e`, passed in 114 minutes; the commits since change
-`make signoff`, its scripts and the documents, and the steps of `make ci`
-that read them (`checks`) passed when run alone.
+It prints one line with the count of passed and failed steps. `.ci/run` on
+a clean clone of `5905ca6` with an empty `HOME` passed 33 of 33 steps in 67
+minutes (`runs/r18_revision_scan_checks.rst`, CI).
 
 | command | what it does |
 |---|---|
