@@ -964,12 +964,19 @@ A register access meets a core reset in one of three ways:
    * - state at the core reset
      - outcome
    * - the core has not made the access
-     - the access waits and is made after the reset ends, on the reset values:
-       at the fifth rising ``clk_core`` edge after ``rst_core_n`` rises in a
-       simulation without delays, at the seventh at the latest in silicon (the
-       two edges of the first transfer's margin), and ``csr_ack`` rises at the
-       third or fourth rising ``clk_csr`` edge after the release in such a
-       simulation and at the fifth at the latest
+     - the access waits and is made after the reset ends, on the reset
+       values. A request that the port took at least one ``clk_csr`` cycle
+       before the release is made at the fifth rising ``clk_core`` edge after
+       ``rst_core_n`` rises in a simulation without delays, at the seventh at
+       the latest in silicon (the two edges of the first transfer's margin).
+       One taken later is made at the later of that edge and the third rising
+       ``clk_core`` edge after C1 of its handshake (the ``clk_csr`` edge after
+       C0) in such a simulation, the fifth at the latest in silicon (the same
+       two edges of margin on the request's crossing): at the fifth to the
+       tenth edge after the release in such a simulation, the twelfth at the
+       latest in silicon, and always between C0 and C2 of its handshake.
+       ``csr_ack`` rises at the third or fourth rising ``clk_csr`` edge after
+       the release in such a simulation and at the fifth at the latest
    * - the core has made the access, and the ``clk_csr`` side sees the
        acknowledge
      - ``csr_ack`` rises with the value read before the reset (the core's
