@@ -809,6 +809,48 @@ the grant check does not stop first: any fault that keeps the receiver below
 one group at a limit of 7 predates the patch, which only indexes that limit by
 output.
 
+Scan flush and reset check
+--------------------------
+
+``make deep-checks`` ran A0's own checks on the derivative's netlists, on its
+layout rebuilt at commit ``0861fda`` with ``make deep-sources deep-synth
+deep-final`` (final DEF md5 ``4953e63e``, the one signed off above), at 4
+simulation threads in 2 minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - target
+     - result
+   * - ``scan-flush``
+     - the final netlist, with the chain list of the layout's restitching by
+       clock leaf (``scan_chains_cts.txt``): all 8 chains shifted 112 bits
+       through, chains 0 to 6 of 3,568 or 3,569 registers on ``clk_core``,
+       chain 7 of 37 on ``clk_csr``; 25,016 registers, the 25,024 flip-flops
+       less the two reset synchronizers and the two handshake synchronizers
+   * - ``scan-flush-broken``
+     - SI nets of register 1,000 of chains 1 and 4 swapped in a copy of the
+       final netlist: 2 of 8 chains failed, ``scan_out[1]`` carrying
+       ``scan_in[4]``'s pattern after 3,568 shifts and ``scan_out[4]``
+       ``scan_in[1]``'s, inverted, after 3,569
+   * - ``xcheck``
+     - synthesized and final netlists: ``cell_out_valid``,
+       ``credit_out_valid`` and ``csr_ack`` known after reset, 20 cells and 20
+       credits out of 20 cells in, ``INFO`` read 0xD006, ``LIMIT[0]`` 0x0004
+   * - ``xcheck-broken``
+     - the core reset synchronizer's second stage cut in a copy of the
+       synthesized netlist: 7,987 samples of an unknown control output, 6
+       register accesses stuck
+   * - ``measure``, ``measure-cases``
+     - as in the table above (SLVT 2.11%, M7 52.76% free, hold buffers
+       2.13%, ``clk_core`` insertion 170.1 to 238.5 ps); each bad case failed
+       its own measure
+
+The flush shifts only, as for A0: a capture cycle is covered by the
+equivalence check with ``scan_en`` at 0. Both simulations run the kit's cell
+models without timing.
+
 Layout
 ------
 

@@ -200,4 +200,5 @@ The flush shifts only: it proves every chain whole and in A0's order, not
 that a capture cycle loads the functional data, which the equivalence check
 covers with ``scan_en`` at 0. Both simulations run the kit's cell models
 without timing (``-nospecify``). The deep-buffer derivative's flush and reset
-check have not been run.
+check (``make deep-checks``) are in its own run record (run 17), run at
+``0861fda``.

@@ -105,7 +105,7 @@ DEFs byte for byte.
 | pins | ports 0-4 west, 5-9 east in port order; register port, clocks and scan south; A0's in the grade | met | frozen | frozen | frozen | equal to A0's | A0's edges, order and layers, bands of 23.058 um | A0's edges, order and layers, bands of 32.508 um | `make layout-check`, sign-off frozen, `make outline-check-1ghz` |
 | routing layers | M1-M7 with a third of M7 tracks free; M8-M9 power | 55.94% of M7 free, reserved tracks open in the abstract | 55.91% free, open | 55.87% free, open | 55.87% free, open; new wires on M2 to M4, M5 at two port pins | 55.54% free, open | 53.33% free, open | 52.76% free | sign-off routing, `make measure`, `make m7-check-a0`/`-b0`/`-1ghz` |
 | static IR drop | 3% a rail (18.9 mV); 2.5 mW per SRAM, 2.95 mW in the grade; the compact at four bump registrations, the deep-buffer derivative at two | 2.07% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.08% (13.1 mV), estimate | 2.36% (14.9 mV), estimate | 2.40% (15.1 mV) at A0's registration; 1.75%, 2.37%, 1.76% at the other three; estimate | 1.42% (8.96 mV) at A0's registration, 1.53% (9.61 mV) at (0, 25); estimate | sign-off ir |
-| scan flush, reset check | every chain shifts through; no control output unknown after reset | passed (`make checks`) | passed on B0's final netlist, chains in A0's order (`make b0-checks`, run 18) | passed on B1's synthesized and final netlists, chains in A0's order (`make b1-checks`, run 18) | passed on B2's synthesized and final netlists, chains in A0's order (`make b2-checks`, run 18) | passed (`make 1ghz-checks`) | passed (`make compact-checks`) | not run | own checks in `make signoff` |
+| scan flush, reset check | every chain shifts through; no control output unknown after reset | passed (`make checks`) | passed on B0's final netlist, chains in A0's order (`make b0-checks`, run 18) | passed on B1's synthesized and final netlists, chains in A0's order (`make b1-checks`, run 18) | passed on B2's synthesized and final netlists, chains in A0's order (`make b2-checks`, run 18) | passed (`make 1ghz-checks`) | passed (`make compact-checks`) | passed on its synthesized and final netlists, 25,016 registers in 8 chains (`make deep-checks` at `0861fda`, run 17) | own checks in `make signoff`; `make deep-checks` |
 | DRC, LVS | no class beyond a stock block's | met | met | met | met | met | met | met | sign-off drc, lvs |
 | throughput | 544 Gb/s; 640 Gb/s in the grade; 544 Gb/s over a 20-cycle credit round trip in the deep-buffer derivative | 544.0 Gb/s | same RTL | 544 Gb/s | 544 Gb/s | 640 Gb/s (ten cells a cycle at 1 GHz) | 544 Gb/s | 544 Gb/s; 544 Gb/s over a long link | bench, `+test=workload`; sign-off goals |
 | idle latency | at most 8 cycles | 6 cycles | same RTL | 6 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench, `+test=latency` |
@@ -183,7 +183,10 @@ by unit, its constraints, floorplan, spare grid and pin table, its layout to
 GDS, its first whole sign-off with `--record` (SIGNOFF PASS), its drop at
 both bump registrations, its run record, and its RTL freeze at `7d06266`
 (`make deep-rtl-freeze`), with its function checks, model tests, elaboration
-at 128 entries, patch mutants and the floorplan check's failing case in CI.
+at 128 entries, patch mutants and the floorplan check's failing case in CI,
+and its scan flush and reset check with their failing cases (`make
+deep-checks`, run 17; not yet a step of `make signoff`, which does not build
+the derivative).
 The scan flush and reset check, with their failing cases, on B0's, B1's and
 B2's own netlists as steps of `make signoff` (run 18).
 The RTL is frozen at commit `90cc008` (`doc/plan.rst`, RTL freeze); B1's
@@ -259,8 +262,6 @@ Weaknesses that stay listed (none of them a failing check):
 - The derivative's RTL is built and tested only at 128 entries: other values
   of `BUFFER_ENTRIES` do not match the fixed `fakeregfile_128x64`, and its
   free list and pointers assume a power of two.
-- The deep-buffer derivative's scan flush and reset check (`make
-  deep-checks`) have not been run on its netlists.
 - The derivative's path report (`make deep-path-report`, OpenROAD on the
   sign-off's parasitics) reads the worst setup path at SS 6.4 ps worse than
   the sign-off; the run record gives both.
@@ -315,6 +316,7 @@ minutes (`runs/r18_revision_scan_checks.rst`, CI).
 | `make deep-TARGET` | TARGET (`synth`, `synth-units`, `place`, `final`, `layout-check`, `measure`, `congestion-map`, `side-rows`, `routing-demand`, `drop-floorplan`, `doc-picture`, ...) for the deep-buffer derivative, in `build/deep/`, from its own netlist |
 | `make deep-check-function`, `make deep-model-test`, `make deep-elaborate`, `make deep-patch-mutants` | the derivative's function checks, the patched model's tests, the elaboration at 128 entries, and the mutants of its patched RTL lines |
 | `make deep-rtl-freeze`, `make deep-layout-check-broken` | the patched RTL against the hashes at its freeze (`make deep-rtl-freeze-broken` must fail), and the floorplan check on A0's floorplan, which must fail |
+| `make deep-checks` | the derivative's scan flush and unknown outputs after reset on its synthesized and final netlists, and its layout measures, each with its failing case |
 | `make deep-spare-cells`, `make doc-pins-deep`, `make deep-path-report` | the derivative's spare map (`doc/spare_cells_deep.rst`), its pin table (`doc/pins_deep.rst`), and its worst paths by class at SS and FF on a sign-off run's parasitics |
 | `make deep-registrations`, `make signoff-deep`, `make signoff-deep-x0y25` | the derivative's sign-off configurations for its two bump registrations, its whole sign-off, and its drop at the second registration |
 | `make signoff` | A0, B0, B1, B2, the grade and the compact derivative from synthesis to GDS, the six whole sign-off runs, the compact's three drop runs and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
