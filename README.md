@@ -292,8 +292,10 @@ the one listed in `eco/deep_unobservable.txt`, and that list's failing
 case), the RTL freeze check with its failing case, and its floorplan check on
 A0's floorplan, which must fail.
 It prints one line with the count of passed and failed steps. `.ci/run` on
-a clean clone of `5905ca6` with an empty `HOME` passed 33 of 33 steps in 67
-minutes (`runs/r18_revision_scan_checks.rst`, CI).
+a clean clone of `0861fda` with an empty `HOME` passed 33 of 33 steps in 71
+minutes (deep patch mutants: 449, 443 caught, 0 survived, 5 with an unchanged
+model, 1 listed as unobservable, 34.3 minutes at 12 jobs); the later commits
+change documents only.
 
 | command | what it does |
 |---|---|
